@@ -26,7 +26,7 @@ s_axil_wdata           32     in      reg_clk
 s_axil_wstrb           4      in      reg_clk    byte enables
 s_axil_wvalid          1      in      reg_clk
 s_axil_wready          1      out     reg_clk
-s_axil_bresp           2      out     reg_clk    OKAY (0) or SLVERR (2)
+s_axil_bresp           2      out     reg_clk    always OKAY (0)
 s_axil_bvalid          1      out     reg_clk
 s_axil_bready          1      in      reg_clk
 s_axil_araddr          12     in      reg_clk

@@ -397,10 +397,10 @@ name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace their plain twins after the floorplan and the chains are stitched after global placement, each top chain running on through chain k of every partition; the RTL ties scan_out low"
+reason = "scan flops replace their plain twins after the floorplan and the chains are stitched after global placement, each top chain running on through chain k of every partition; the RTL ties scan_out low and feeds u_lane0 from scan_in, where the layout puts the top's own segment first, so that partition's scan_in is held too (with scan_en at 0 no partition register reads it)"
 
 [[coverage.exclude]]
 module = "garut_minsum_slice"
@@ -411,3 +411,13 @@ reason = "the step register takes only the seven named states, so no input leads
 module = "garut_event_counter"
 text = ["if (low_full) begin"]
 reason = "the upper half of a counter moves after 65,536 events, which no run of a few frames reaches"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]"]
+reason = "every write is answered OKAY, since writes to read-only or unmapped words are ignored (interface description, Register interface), so the write response is constant"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are whole 32-bit words, so the byte offset in the address is not decoded, and every writable field lies in bits 14 to 0 (CFG_RELIABILITY is the widest), so data bits 31 to 15 and the strobes of bytes 2 and 3 select nothing"
