@@ -68,8 +68,13 @@ export TOP_SDC_FILE = $(GARUT_ROOT)/constraints/garut_ecc.func.sdc
 # a memory's two clock pins load about as much as a hundred registers
 export TOP_MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export TOP_MEMORY_CLOCK_INVERTER = INVx11_ASAP7_75t_R
+# each partition's clock pin gets buffers until its port registers, the figure of its views
+# behind the pin, meet the top's registers beside them (top_cts_lanes.tcl)
+export TOP_LANE_INSERTION_FILE = $(GARUT_LANE_VIEWS)/garut_row_lane_slow.insertion
+export TOP_LANE_CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 5
+# flat timing across both levels reads hold a few ps worse than the partitions' views do
+export HOLD_SLACK_MARGIN = 10
 # delay cells for hold repair, which the platform bars with the other xp cells
 export TOP_HOLD_CELLS = HB*xp67_ASAP7_75t_*
 

@@ -27,7 +27,7 @@ PLACED_VIEWS = $(TOP_BUILD)/lane_placed
 routed_views_exist = $(filter 4,$(words $(wildcard $(addprefix $(ROUTED_VIEWS)/,$(LANE_VIEW_FILES)))))
 TOP_VIEWS ?= $(if $(routed_views_exist),$(ROUTED_VIEWS),$(PLACED_VIEWS))
 TOP_LANE_GDS ?= $(if $(routed_views_exist),$(LANE_RESULTS)/6_final.gds)
-TOP_VIEW_INPUTS = $(addprefix $(TOP_VIEWS)/,$(LANE).lef $(LANE)_slow.lib $(LANE)_fast.lib)
+TOP_VIEW_INPUTS = $(addprefix $(TOP_VIEWS)/,$(LANE).lef $(LANE)_slow.lib $(LANE)_fast.lib $(LANE)_slow.insertion)
 
 # outline: two partitions and the channel across, two partitions and the spine down; the
 # spine holds the 42 um row-flag memories with their halos and the buses of the centre cut
@@ -49,7 +49,7 @@ TOP_PDN_FILES = flow/scripts/top_pdn.tcl flow/scripts/top_post_pdn.tcl
 TOP_PLACE_FILES = flow/scripts/scan_stitch.tcl
 TOP_PLACE_SETTINGS = PLACE_DENSITY|GPL_[A-Z_]*|POST_GLOBAL_PLACE_TCL|SCAN_[A-Z_]*
 TOP_CTS_FILES = $(wildcard flow/scripts/top_cts*.tcl)
-TOP_CTS_SETTINGS = CTS_[A-Z_]*|SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|TOP_SDC_FILE|TOP_MEMORY_CLOCK_[A-Z]*|TOP_HOLD_CELLS|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN
+TOP_CTS_SETTINGS = CTS_[A-Z_]*|SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|TOP_SDC_FILE|TOP_MEMORY_CLOCK_[A-Z]*|TOP_LANE_[A-Z_]*|TOP_HOLD_CELLS|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN
 TOP_GRT_FILES = $(wildcard flow/scripts/top_grt*.tcl)
 TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|SKIP_INCREMENTAL_REPAIR|MAX_REPAIR_ANTENNAS_ITER_GRT
 TOP_ROUTE_FILES = $(wildcard flow/scripts/top_route*.tcl)

@@ -27,6 +27,9 @@ write_spef $work/${name}_$corner.spef
 read_spef $work/${name}_$corner.spef
 write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
 
+source [file join [file dirname [info script]] port_insertion.tcl]
+write_port_insertion $views/${name}_$corner.insertion
+
 # the abstract and its pin order come with the slow corner's model
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef

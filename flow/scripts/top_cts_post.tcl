@@ -115,6 +115,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] top_cts_lanes.tcl]
 
 # the delay cells, which the platform bars, give hold repair at the ports about three times
 # the delay of a buffer of their area

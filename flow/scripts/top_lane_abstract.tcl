@@ -26,6 +26,8 @@ if { [llength [get_nets -quiet clknet_*]] } {
 
 estimate_parasitics -placement
 write_timing_model -library_name garut_row_lane_$corner $views/garut_row_lane_$corner.lib
+source [file join [file dirname [info script]] port_insertion.tcl]
+write_port_insertion $views/garut_row_lane_$corner.insertion
 
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/garut_row_lane.lef
