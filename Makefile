@@ -228,14 +228,16 @@ ci:
 
 .PHONY: lanes-check ci
 
-# the project's own simulation checks
+# the project's own simulation and layout checks
 include scripts/sim.mk
+include scripts/layout_checks.mk
 
 # both levels from RTL to GDS, their sign-off runs and the project's own checks; the
 # partition's run comes first, since the top's check of levels reads it
 signoff: signoff-lane
 	$(MAKE) gds-top
 	$(MAKE) signoff-top
+	$(MAKE) layout-checks
 	$(MAKE) sim-checks
 
 .PHONY: signoff

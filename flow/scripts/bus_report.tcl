@@ -34,6 +34,13 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+# flat, the row buffers inside the partitions get the partition's derate for a typical view
+if {$view eq "flat"} {
+  set row_buffers [get_lib_cells */fakeram7_64x256]
+  set_timing_derate -early 0.90 -cell_delay $row_buffers
+  set_timing_derate -late 1.10 -cell_delay $row_buffers
+}
+
 # parasitics
 set parasitics estimated
 if {[info exists ::env(GARUT_SPEF)]} {
