@@ -416,6 +416,22 @@ module garut_ecc_tb;
     return pattern;
   endfunction
 
+  // 4 errors among data bits that the first pass fails, two in each of the upper two groups of
+  // 8 positions of one Chien chunk, so that the re-decode joins two lists of two roots in a half
+  function automatic logic [ROW_BITS-1:0] split_errors_failed();
+    logic [ROW_BITS-1:0] pattern;
+    int chunk;
+    repeat (2000) begin
+      chunk = 32 * (1 + random_below(4));
+      pattern = errors_within(2, chunk + 16, 8) | errors_within(2, chunk + 24, 8);
+      if (first_pass(pattern).outcome == OUTCOME_FAILED) begin
+        return pattern;
+      end
+    end
+    fail("no split pattern of 4 errors fails the first pass");
+    return pattern;
+  endfunction
+
   function automatic void reference_channel(input logic [ROW_BITS-1:0] raw [FRAME_ROWS], input logic [16:0] configuration,
                                             output int channel [COLUMNS][CIRCULANT]);
     /* verilator no_inline_task */
@@ -542,7 +558,8 @@ module garut_ecc_tb;
 
   // a frame of the codeword with 0 to 3 errors a row and erased rows (4 errors that the first
   // pass does not correct), as many as it takes to decode in exactly 4 iterations, or with
-  // decoding = 0 to fail in 4 and decode in 5. Erased rows go first to the listed rows.
+  // decoding = 0 to fail in 4 and decode in 5. Erased rows go first to the listed rows, which
+  // take the split pattern.
   task automatic marginal_frame(input logic [ROW_BITS-1:0] clean [FRAME_ROWS], input logic [16:0] configuration,
                                 input bit decoding, input int first_erased, input int chosen [$],
                                 output logic [ROW_BITS-1:0] raw [FRAME_ROWS]);
@@ -561,7 +578,7 @@ module garut_ecc_tb;
           end
         end
         foreach (erased_rows[e]) begin
-          raw[erased_rows[e]] = clean[erased_rows[e]] ^ errors_with_outcome(4, OUTCOME_FAILED);
+          raw[erased_rows[e]] = clean[erased_rows[e]] ^ (e < chosen.size() ? split_errors_failed() : errors_with_outcome(4, OUTCOME_FAILED));
         end
         if (decoding ? reference_decodes(raw, configuration, 4) && !reference_decodes(raw, configuration, 3)
                      : !reference_decodes(raw, configuration, 4) && reference_decodes(raw, configuration, 5)) begin
