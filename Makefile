@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= 8
+# the layout stages always run at this thread count, since their results depend on it
+LAYOUT_THREADS = 8
 export FLOW_HOME
 
 include tools/tools.mk
@@ -81,7 +83,7 @@ lane_restart = sum=$$(sha256sum $(2) | sha256sum | cut -c1-64) && \
 	if [ "$$(cat $(1).inputs 2>/dev/null)" != "$$sum" ]; then rm -f $(1); echo $$sum > $(1).inputs; fi
 lane_flow = mkdir -p $(LANE_RESULTS) \
 	$(foreach stage,$(LANE_STAGES),&& $(call lane_restart,$(LANE_RESULTS)/$(stage).odb,$(LANE_INPUTS_$(stage)))) \
-	&& $(call orfs,$(LANE)) $(foreach file,$(LANE_HOOKS),-o $(CURDIR)/$(file))
+	&& $(call orfs,$(LANE)) NUM_CORES=$(LAYOUT_THREADS) $(foreach file,$(LANE_HOOKS),-o $(CURDIR)/$(file))
 
 # the flow decides what to redo, so its stages are always asked
 .PHONY: FORCE

@@ -397,10 +397,10 @@ name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, "u_lane0/scan_in*" = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace their plain twins after the floorplan and the chains are stitched after global placement, each top chain running on through chain k of every partition; the RTL ties scan_out low and feeds u_lane0 from scan_in, where the layout puts the top's own segment first, so that partition's scan_in is held too (with scan_en at 0 no partition register reads it)"
+reason = "scan flops replace their plain twins after the floorplan and the chains are stitched after global placement; chain k runs from scan_in through chain k of every partition, as the RTL connects them, and ends in the top's own flops, which now drive scan_out in place of the last partition"
 
 [[coverage.exclude]]
 module = "garut_minsum_slice"

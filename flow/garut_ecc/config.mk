@@ -54,8 +54,10 @@ export POST_GLOBAL_PLACE_TCL = $(GARUT_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 8
 # first stages of synchronizers, where no chain may end
 export SCAN_NOT_LAST =
-# each top chain runs through its own flops first, then chain k of u_lane0 to u_lane3
-export SCAN_TAIL = u_lane0/scan_in
+# chain k enters u_lane0 from scan_in[k], runs through chain k of u_lane0 to u_lane3 as the
+# RTL connects them, and ends in the top's own flops, so that scan_out[k] leaves from a top
+# register beside the west edge rather than from the far partition
+export SCAN_HEAD = u_lane3/scan_out
 export SKIP_REPORT_METRICS = 1
 
 # clock tree

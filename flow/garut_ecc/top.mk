@@ -10,7 +10,7 @@ LANE_BUILD ?= build/$(LANE)
 LANE_RESULTS ?= $(LANE_BUILD)/results/asap7/$(LANE)/base
 # the partition's clock tree stands in the abstract once it is built
 LANE_ABSTRACT_ODB ?= $(firstword $(wildcard $(LANE_RESULTS)/4_cts.odb) $(LANE_RESULTS)/3_place.odb)
-TOP_THREADS ?= $(NUM_CORES)
+TOP_THREADS = $(LAYOUT_THREADS)
 
 NLDM = $(PLATFORM_DIR)/lib/NLDM
 SLOW_CELL_LIBS = $(wildcard $(NLDM)/asap7sc7p5t_*VT_SS_nldm_2[12]*.lib*)

@@ -1,8 +1,9 @@
 # scan chains by location after global placement: the flops are ordered along a
 # serpentine over horizontal bands and cut into SCAN_CHAINS chains of equal length.
 # SDFH has QN alone, so every link inverts the shifted bit. Chain k starts at port
-# scan_in[k] and ends at port scan_out[k], or with SCAN_TAIL = INSTANCE/PIN at that
-# instance's pin PIN[k], where the chain goes on through a hardened block.
+# scan_in[k] and ends at port scan_out[k]. With SCAN_HEAD = INSTANCE/PIN it starts at that
+# instance's output PIN[k] instead, which then no longer drives scan_out[k], so that the
+# chain comes out of hardened blocks into the level's own flops.
 
 namespace eval garut_stitch {
   variable band 5.4
@@ -80,6 +81,53 @@ namespace eval garut_stitch {
     $iterm connect $net
   }
 
+  # the chain's first flop reads an instance's scan output; the port that it drove, and the
+  # buffers that the flow put between them, are taken off
+  proc head_net {block head chain} {
+    lassign [split $head /] name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "stitch: no instance $name"
+    }
+    set iterm [$inst findITerm "$pin\[$chain\]"]
+    if {$iterm eq "NULL"} {
+      error "stitch: $name has no pin $pin\[$chain\]"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "stitch: $name/$pin\[$chain\] is not connected"
+    }
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set buffers {}
+    set trace $net
+    while {[$port getNet] ne $trace} {
+      set loads {}
+      foreach load [$trace getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] != 1 || [llength [$trace getBTerms]]} {
+        error "stitch: $name/$pin\[$chain\] does not lead to scan_out\[$chain\] through buffers alone"
+      }
+      set buffer [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        error "stitch: $name/$pin\[$chain\] does not lead to scan_out\[$chain\] through buffers alone"
+      }
+      lappend buffers $buffer
+      set trace [[$buffer findITerm Y] getNet]
+    }
+    $port disconnect
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {$output ne $net && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+        odb::dbNet_destroy $output
+      }
+    }
+    return $net
+  }
+
   proc stitch {} {
     variable band
     set block [ord::get_db_block]
@@ -87,6 +135,7 @@ namespace eval garut_stitch {
     set chains $::env(SCAN_CHAINS)
     set not_last [expr {[info exists ::env(SCAN_NOT_LAST)] ? $::env(SCAN_NOT_LAST) : {}}]
     set tail [expr {[info exists ::env(SCAN_TAIL)] ? $::env(SCAN_TAIL) : "scan_out"}]
+    set head [expr {[info exists ::env(SCAN_HEAD)] ? $::env(SCAN_HEAD) : ""}]
 
     set flops {}
     foreach inst [$block getInsts] {
@@ -128,7 +177,11 @@ namespace eval garut_stitch {
         set members [linsert [lreplace $members $i $i] $last $moved]
       }
 
-      set previous [port_net $block "scan_in\[$chain\]"]
+      if {$head ne ""} {
+        set previous [head_net $block $head $chain]
+      } else {
+        set previous [port_net $block "scan_in\[$chain\]"]
+      }
       set link 0
       foreach inst $members {
         set si [$inst findITerm SI]
