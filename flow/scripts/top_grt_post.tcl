@@ -15,5 +15,15 @@ detailed_placement
 # leaves no edge over capacity; its report is the one to read.
 global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
 estimate_parasitics -global_routing
+
+# Legalizing the hold buffers moves them, and the new routes read hold up to 25 ps worse than
+# the repair left it, mostly at the pass-through's inputs. Hold is repaired once more on these
+# routes, and the few new cells are routed again.
+if { [sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN) } {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+  global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max
 report_worst_slack -min
