@@ -140,12 +140,15 @@ testbench's workload run prints it as FIGURE pass_cycles.
 Scan
 ====
 
-The block has 8 scan chains. Chain k runs from scan_in[k] through the top's own segment and
-then through chain k of u_lane0, u_lane1, u_lane2 and u_lane3 to scan_out[k]. Shift mode is
-scan_en = 1, and the chains shift at 100 MHz on the clk pin. scan_en is also the test enable of
-the register clock gate, so every register shifts on that one clock. Both resets are
-synchronous and have no effect on shifting. The chains are stitched during layout, so scan_out
-is 0 in the RTL, and only the netlist and the layout views shift. scan_en must be 0 in
+The block has 8 scan chains. Chain k runs from scan_in[k] through chain k of u_lane0, u_lane1,
+u_lane2 and u_lane3 and then through the top's own segment to scan_out[k], so scan_out leaves
+from a top register near the west edge. Shift mode is scan_en = 1, and the chains shift at
+100 MHz on the clk pin. scan_en is also the test enable of the register clock gate, so every
+register shifts on that one clock. Both resets are synchronous and have no effect on shifting.
+The pass-through stages and the core reset register are in no chain: the pass-through carries
+another unit's data in every mode, and with the reset register out of the chains, rst_n held
+low keeps the core in reset while the chains shift. The chains are stitched during layout, so
+scan_out is 0 in the RTL, and only the netlist and the layout views shift. scan_en must be 0 in
 functional operation.
 
 Software notes

@@ -331,8 +331,9 @@ reset. Flip-flops have no asynchronous reset, because ASAP7 has no scan flip-flo
 What each reset alone does is given in the interface description.
 
 The modes are func (scan_en = 0) and shift (scan_en = 1). Each partition has 8 scan chains. The
-top has 8 chains, and chain k runs through the top's own segment and then chain k of u_lane0,
-u_lane1, u_lane2 and u_lane3.
+top has 8 chains, and chain k runs through chain k of u_lane0, u_lane1, u_lane2 and u_lane3
+and then the top's own segment, whose last register drives scan_out[k]. The pass-through stages
+and the core reset register are in no chain.
 
 Floorplan
 =========
