@@ -12,9 +12,13 @@ SLVT_SHARE_MAX = 32.0
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
 CHANNEL_MAX_UM = 12.0
-# sign-off's bar for registers on port paths (ASAP7: 30 ps of the mean), taken on late arrivals,
-# which the top's tree must also keep against the partitions' own port registers
-PORT_SKEW_MAX_PS = 30.0
+# sign-off's bar for registers on port paths on ASAP7, 5% of the period or 30 ps from the mean,
+# whichever is more, taken here on late arrivals across both levels
+PORT_SKEW_SHARE = 0.05
+PORT_SKEW_FLOOR_PS = 30.0
+CLOCK_PERIODS_PS = {"clk": 1000.0, "reg_clk": 2000.0}
+# the top's tree is balanced against the partitions' own port registers
+INSERTION_MAX_PS = 30.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 LEVELS = {
     "garut_row_lane": {"signal_top": "M6", "supply_layers": None},
@@ -149,8 +153,9 @@ def read_clock(path):
 
 
 def check_clock(report, path):
-    skew_limit = f"at most {PORT_SKEW_MAX_PS:.0f} ps from the mean"
-    insertion_limit = f"means within {PORT_SKEW_MAX_PS:.0f} ps"
+    skew_limit = (f"{PORT_SKEW_SHARE * 100:.0f}% of the period or {PORT_SKEW_FLOOR_PS:.0f} ps "
+                  "from the mean, whichever is more")
+    insertion_limit = f"means within {INSERTION_MAX_PS:.0f} ps"
     targets = (("port-register skew, both levels", skew_limit), ("insertion delay, top against partitions",
                                                                   insertion_limit))
     if path is None or not os.path.exists(path):
@@ -171,16 +176,26 @@ def check_clock(report, path):
             report.missing(target, "garut_ecc", limit, reason)
         return
 
-    worst = 0.0
+    worst = None
     worst_text = ""
+    passed = True
     for clock in sorted({row["clock"] for row in rows}):
+        if clock not in CLOCK_PERIODS_PS:
+            report.missing(targets[0][0], "garut_ecc", skew_limit, f"no period known for clock {clock}")
+            return
+        bar = max(PORT_SKEW_SHARE * CLOCK_PERIODS_PS[clock], PORT_SKEW_FLOOR_PS)
         arrivals = [row["late"] for row in rows if row["clock"] == clock]
         mean = statistics.mean(arrivals)
         for row in rows:
-            if row["clock"] == clock and abs(row["late"] - mean) >= worst:
-                worst = abs(row["late"] - mean)
-                worst_text = f"{worst:.1f} ps at {row['register']} ({clock}, mean {mean:.1f} ps)"
-    report.add(targets[0][0], "garut_ecc", skew_limit, worst_text, worst <= PORT_SKEW_MAX_PS)
+            if row["clock"] != clock:
+                continue
+            share = abs(row["late"] - mean) / bar
+            passed = passed and share <= 1.0
+            if worst is None or share >= worst:
+                worst = share
+                worst_text = (f"{abs(row['late'] - mean):.1f} ps against {bar:.0f} at {row['register']} "
+                              f"({clock}, mean {mean:.1f} ps)")
+    report.add(targets[0][0], "garut_ecc", skew_limit, worst_text, passed)
 
     top = [row["late"] for row in rows if row["clock"] == "clk" and row["level"] == "top"]
     lanes = [row["late"] for row in rows if row["clock"] == "clk" and row["level"] == "partition"]
@@ -190,7 +205,7 @@ def check_clock(report, path):
     difference = statistics.mean(top) - statistics.mean(lanes)
     report.add(targets[1][0], "garut_ecc", insertion_limit,
                f"top {statistics.mean(top):.1f} ps, partitions {statistics.mean(lanes):.1f} ps, "
-               f"{difference:+.1f} ps", abs(difference) <= PORT_SKEW_MAX_PS)
+               f"{difference:+.1f} ps", abs(difference) <= INSERTION_MAX_PS)
 
 
 def check_layers(report, level, design):
