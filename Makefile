@@ -237,6 +237,7 @@ include scripts/layout_checks.mk
 # both levels from RTL to GDS, their sign-off runs and the project's own checks; the
 # partition's run comes first, since the top's check of levels reads it
 signoff: signoff-lane
+	$(MAKE) views-lane
 	$(MAKE) gds-top
 	$(MAKE) signoff-top
 	$(MAKE) layout-checks

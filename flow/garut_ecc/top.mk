@@ -171,7 +171,7 @@ TOP_SIGNOFF_OUT = build/signoff/$(TOP)
 SIGNOFF_ONLY ?=
 signoff-top:
 	signoff run $(TOP_SIGNOFF) -j 8 --out $(TOP_SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
-		-D lane_views=$(TOP_VIEWS) > $(TOP_SIGNOFF_OUT).log 2>&1; status=$$?; tail -3 $(TOP_SIGNOFF_OUT).log; exit $$status
+		-D lane_views=$(TOP_VIEWS) $(SIGNOFF_ARGS) > $(TOP_SIGNOFF_OUT).log 2>&1; status=$$?; tail -3 $(TOP_SIGNOFF_OUT).log; exit $$status
 
 # picture of the routed top, drawn by OpenROAD from the final DEF
 TOP_IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
