@@ -36,9 +36,9 @@ reset           1 broadcast       core reset register              partition res
 pass-through    264               pass_in (north edge)             two stations, then pass_out      2
 ==============  ================  ===============================  ===============================  ======
 
-Each of the 8 scan chains runs through the top's own segment and then through u_lane0, u_lane1,
-u_lane2 and u_lane3. Because every partition's pins face the spine, each hop of a chain runs
-in the spine, and the hop from u_lane3 to scan_out crosses the whole spine to the west edge.
+Each of the 8 scan chains enters u_lane0 from scan_in, runs through u_lane1, u_lane2 and
+u_lane3 and ends in the top's own flops, which drive scan_out. Because every partition's pins
+face the spine, each hop of a chain runs in the spine.
 scan_en reaches every partition on one buffered net. The partition number lane_id is tied
 inside the top and is not a bus.
 
@@ -128,103 +128,101 @@ net, or from the spans of the nets' pins.
 
 .. tables written by scripts/bus_plan.py
 
-Figures from the routed top, routed by the top's flow in the work tree of commit 2d88a3439b,
-whose top-level flow changes were not yet committed, against the abstract of the placed
-partition; flat timing joins it to the routed partition of the same work tree. Crossings come
-from routed wires, and slack from a session with both levels flat, the built clock tree,
-parasitics extracted at both levels (4 partitions).
+Figures from the routed top, built by the flow of commit 728f384 and signed off in run 11.
+Crossings come from routed wires, and slack from a session with both levels flat, the built
+clock tree, parasitics extracted at both levels (4 partitions).
 
 Buses, with the worst setup and hold slack at the slow corner over every pin of each bus:
 
-========  ==========================================  ================  ====================================================================================  =============================================  ===================  =============  =============
-Bus       Source to sink                              Bits              Stations at the top (um)                                                              Layers                                         Buffers + inverters  Setup          Hold
-========  ==========================================  ================  ====================================================================================  =============================================  ===================  =============  =============
-row_in    u_ingress to u_lane0, u_lane2               169               u_ingress at (46.4, 111.1)                                                            M3 26%, M5 47%, M7 17%                         307 + 169            +343 ps        +40 ps
-row_in    u_ingress to u_lane1, u_lane3               169               u_ingress at (57.6, 110.3)                                                            M2 24%, M3 9%, M4 25%, M5 15%, M6 15%, M7 11%  1306 + 169           +98 ps         +34 ps
-row_read  u_egress to u_lane0                         8                 u_egress at (7.4, 150.1)                                                              M2 22%, M3 55%, M5 19%                         4 + 8                +597 ps        +49 ps
-row_read  u_egress to u_lane1                         8                 u_egress at (192.0, 146.7)                                                            M2 38%, M3 36%, M4 13%, M6 9%                  7 + 8                +582 ps        +60 ps
-row_read  u_egress to u_lane2                         8                 u_egress at (7.4, 106.9)                                                              M2 13%, M3 68%, M4 5%, M5 13%                  3 + 8                +585 ps        +45 ps
-row_read  u_egress to u_lane3                         8                 u_egress at (191.4, 141.9)                                                            M2 16%, M3 39%, M4 9%, M5 22%, M7 14%          17 + 8               +549 ps        +61 ps
-row_out   u_lane0 to u_egress                         134               u_egress at (205.9, 114.3)                                                            M2 28%, M3 6%, M4 33%, M5 5%, M6 27%           942 + 2              +114 ps        +311 ps
-row_out   u_lane1 to u_egress                         134               u_egress at (205.9, 114.3)                                                            M2 10%, M3 15%, M4 27%, M5 48%                 7 + 0                +181 ps        +94 ps
-row_out   u_lane2 to u_egress                         134               u_egress at (205.9, 114.3)                                                            M2 25%, M3 9%, M4 32%, M5 8%, M6 23%           967 + 2              +134 ps        +242 ps
-row_out   u_lane3 to u_egress                         134               u_egress at (205.9, 114.3)                                                            M3 16%, M5 66%, M7 9%                          18 + 2               +342 ps        +55 ps
-report    u_lane0 to u_row_flags                      40 (11 unloaded)  u_row_flags at (107.9, 148.4)                                                         M2 22%, M3 18%, M4 40%, M5 15%, M6 5%          56 + 0               +375 ps        +126 ps
-report    u_lane1 to u_row_flags                      40 (11 unloaded)  u_row_flags at (113.2, 144.6)                                                         M2 40%, M4 37%, M6 17%                         197 + 1              +273 ps        +276 ps
-report    u_lane2 to u_row_flags                      40 (11 unloaded)  u_row_flags at (107.6, 132.7)                                                         M2 8%, M3 32%, M4 22%, M5 26%, M6 7%, M7 5%    66 + 0               +411 ps        +135 ps
-report    u_lane3 to u_row_flags                      40 (11 unloaded)  u_row_flags at (111.3, 135.1)                                                         M2 25%, M3 7%, M4 38%, M5 8%, M6 21%           205 + 0              +271 ps        +293 ps
-partial   u_lane0 to u_merge                          195               u_merge at (254.4, 133.8)                                                             M2 31%, M3 6%, M4 38%, M5 6%, M6 19%           1209 + 9             +228 ps        +213 ps
-partial   u_lane1 to u_merge                          195 (3 unloaded)  u_merge at (258.5, 138.4)                                                             M3 12%, M5 77%, M7 6%                          21 + 0               +626 ps        +57 ps
-partial   u_lane2 to u_merge                          195 (3 unloaded)  u_merge at (252.9, 111.1)                                                             M2 20%, M3 11%, M4 33%, M5 11%, M6 21%         1434 + 0             +129 ps        +255 ps
-partial   u_lane3 to u_merge                          195 (3 unloaded)  u_merge at (258.3, 112.3)                                                             M3 10%, M5 80%, M7 5%                          17 + 0               +640 ps        +55 ps
-merged    u_merge to all partitions                   196               u_merge at (292.1, 122.7)                                                             M2 16%, M3 16%, M4 22%, M5 19%, M6 19%, M7 8%  1983 + 196           +100 ps        +40 ps
-sched     u_scheduler to all partitions               9                 u_scheduler at (128.9, 139.2)                                                         M2 21%, M3 13%, M4 26%, M5 19%, M6 17%         78 + 9               +235 ps        +63 ps
-status    u_lane0 to u_ingress, u_scheduler           3                 u_ingress at (131.6, 138.4); u_scheduler at (186.4, 143.4)                            M2 43%, M3 6%, M4 33%, M5 18%                  8 + 0                +606 ps        +129 ps
-status    u_lane1 to u_ingress, u_scheduler           3                 u_ingress at (132.9, 131.6); u_scheduler at (188.0, 142.4)                            M2 22%, M4 40%, M5 7%, M6 27%                  13 + 0               +404 ps        +118 ps
-status    u_lane2 to u_ingress, u_scheduler           3                 u_ingress at (131.6, 126.0); u_scheduler at (185.2, 134.6)                            M2 13%, M3 22%, M4 36%, M5 22%, M6 6%          10 + 0               +572 ps        +148 ps
-status    u_lane3 to u_ingress, u_scheduler           3                 u_ingress at (133.1, 125.7); u_scheduler at (187.7, 141.3)                            M2 19%, M3 7%, M4 55%, M5 14%, M6 5%           15 + 0               +426 ps        +200 ps
-cfg       u_ingress to all partitions                 19                u_ingress at (49.9, 147.6)                                                            M2 22%, M3 9%, M4 27%, M5 13%, M6 21%, M7 7%   192 + 19             +120 ps        +53 ps
-scan      u_ingress, u_merge, u_row_flags to u_lane0  6                 u_ingress at (37.6, 113.5); u_merge at (265.1, 123.0); u_row_flags at (108.5, 142.2)  M2 20%, M3 17%, M4 32%, M5 7%, M6 22%          29 + 6               +218 ps        +93 ps
-scan      u_lane0 to u_lane1                          8                 none at the top                                                                       M2 35%, M4 38%, M6 22%                         75 + 0               +124 ps        +441 ps
-scan      port to all partitions                      1                 none at the top                                                                       M2 22%, M3 42%, M4 26%, M5 5%                  378 + 0              unconstrained  unconstrained
-scan      u_lane1 to u_lane2                          8                 none at the top                                                                       M2 25%, M3 13%, M4 39%, M5 8%, M6 13%          83 + 0               +149 ps        +453 ps
-scan      u_lane2 to u_lane3                          8                 none at the top                                                                       M2 31%, M3 8%, M4 33%, M5 9%, M6 16%           89 + 0               +101 ps        +436 ps
-scan      u_lane3 to port                             8                 none at the top                                                                       M6 79%, M7 14%                                 79 + 0               -35 ps         +281 ps
-reset     u_core_reset to all partitions              1                 u_core_reset at (97.4, 140.5)                                                         M2 20%, M3 14%, M4 34%, M5 8%, M6 19%          42 + 3               +32 ps         +38 ps
-pass      pass_in to pass_out                         264               stage 1 at (181.1, 122.7); stage 2 at (181.7, 112.7)                                  M3 12%, M5 17%, M7 67%                         1208 + 528           +156 ps        -27 ps
-========  ==========================================  ================  ====================================================================================  =============================================  ===================  =============  =============
+========  ====================================================  ================  ================================================================================================================  =============================================  ===================  =============  =============
+Bus       Source to sink                                        Bits              Stations at the top (um)                                                                                          Layers                                         Buffers + inverters  Setup          Hold
+========  ====================================================  ================  ================================================================================================================  =============================================  ===================  =============  =============
+row_in    u_ingress to u_lane0, u_lane2                         169               u_ingress at (45.9, 113.3)                                                                                        M3 28%, M4 6%, M5 50%, M7 11%                  403 + 169            +448 ps        +44 ps
+row_in    u_ingress to u_lane1, u_lane3                         169               u_ingress at (60.5, 110.6)                                                                                        M2 23%, M4 31%, M5 12%, M6 19%, M7 10%         1188 + 169           +175 ps        +39 ps
+row_read  u_egress to u_lane0                                   8                 u_egress at (6.4, 148.8)                                                                                          M2 18%, M3 54%, M4 7%, M5 22%                  4 + 8                +619 ps        +62 ps
+row_read  u_egress to u_lane1                                   8                 u_egress at (192.1, 140.3)                                                                                        M2 15%, M3 35%, M4 17%, M5 32%                 4 + 8                +580 ps        +51 ps
+row_read  u_egress to u_lane2                                   8                 u_egress at (7.1, 106.9)                                                                                          M2 18%, M3 61%, M5 16%                         0 + 8                +619 ps        +49 ps
+row_read  u_egress to u_lane3                                   8                 u_egress at (191.6, 133.9)                                                                                        M2 5%, M3 38%, M5 48%, M7 8%                   6 + 8                +598 ps        +57 ps
+row_out   u_lane0 to u_egress                                   134               u_egress at (206.9, 118.1)                                                                                        M2 26%, M4 40%, M6 26%                         884 + 2              +146 ps        +391 ps
+row_out   u_lane1 to u_egress                                   134               u_egress at (206.9, 118.1)                                                                                        M2 8%, M3 21%, M4 16%, M5 56%                  8 + 0                +156 ps        +135 ps
+row_out   u_lane2 to u_egress                                   134               u_egress at (206.9, 118.1)                                                                                        M2 20%, M4 39%, M5 5%, M6 30%                  832 + 2              +163 ps        +305 ps
+row_out   u_lane3 to u_egress                                   134               u_egress at (206.9, 118.1)                                                                                        M3 15%, M5 75%                                 21 + 2               +183 ps        +117 ps
+report    u_lane0 to u_row_flags                                40 (11 unloaded)  u_row_flags at (104.4, 147.3)                                                                                     M2 13%, M3 14%, M4 52%, M5 16%                 35 + 0               +383 ps        +148 ps
+report    u_lane1 to u_row_flags                                40 (11 unloaded)  u_row_flags at (111.1, 144.3)                                                                                     M2 22%, M4 48%, M6 25%                         162 + 1              +244 ps        +330 ps
+report    u_lane2 to u_row_flags                                40 (11 unloaded)  u_row_flags at (105.1, 132.4)                                                                                     M2 9%, M3 21%, M4 23%, M5 40%, M6 7%           41 + 0               +427 ps        +183 ps
+report    u_lane3 to u_row_flags                                40 (11 unloaded)  u_row_flags at (109.2, 136.2)                                                                                     M2 13%, M3 5%, M4 44%, M5 9%, M6 28%           183 + 0              +157 ps        +370 ps
+partial   u_lane0 to u_merge                                    195               u_merge at (254.2, 132.4)                                                                                         M2 16%, M4 46%, M5 7%, M6 27%                  1102 + 9             +175 ps        +238 ps
+partial   u_lane1 to u_merge                                    195 (3 unloaded)  u_merge at (258.3, 137.6)                                                                                         M3 8%, M5 86%                                  20 + 0               +584 ps        +138 ps
+partial   u_lane2 to u_merge                                    195 (3 unloaded)  u_merge at (252.3, 111.8)                                                                                         M2 24%, M4 40%, M5 6%, M6 26%                  1242 + 0             +239 ps        +285 ps
+partial   u_lane3 to u_merge                                    195 (3 unloaded)  u_merge at (258.5, 114.1)                                                                                         M3 9%, M5 85%                                  19 + 0               +587 ps        +128 ps
+merged    u_merge to all partitions                             196               u_merge at (291.0, 123.0)                                                                                         M2 15%, M3 14%, M4 26%, M5 17%, M6 22%, M7 6%  1826 + 196           +164 ps        +40 ps
+sched     u_scheduler to all partitions                         9                 u_scheduler at (150.1, 133.8)                                                                                     M2 10%, M3 12%, M4 33%, M5 14%, M6 22%, M7 9%  69 + 9               +349 ps        +54 ps
+status    u_lane0 to u_ingress, u_scheduler                     3                 u_ingress at (131.5, 143.2); u_scheduler at (147.7, 136.2)                                                        M2 14%, M3 12%, M4 30%, M5 43%                 7 + 0                +601 ps        +171 ps
+status    u_lane1 to u_ingress, u_scheduler                     3                 u_ingress at (133.1, 137.8); u_scheduler at (156.8, 136.3)                                                        M2 10%, M3 6%, M4 64%, M6 16%                  15 + 0               +390 ps        +243 ps
+status    u_lane2 to u_ingress, u_scheduler                     3                 u_ingress at (132.6, 130.0); u_scheduler at (153.0, 132.0)                                                        M3 45%, M4 32%, M7 18%                         8 + 0                +598 ps        +176 ps
+status    u_lane3 to u_ingress, u_scheduler                     3                 u_ingress at (144.1, 130.3); u_scheduler at (157.3, 134.3)                                                        M2 7%, M3 6%, M4 47%, M5 6%, M6 30%            15 + 0               +382 ps        +278 ps
+cfg       u_ingress to all partitions                           19                u_ingress at (50.6, 148.1)                                                                                        M2 9%, M3 10%, M4 28%, M5 12%, M6 34%, M7 7%   170 + 19             +197 ps        +50 ps
+scan      port to u_lane0                                       8                 none at the top                                                                                                   M4 10%, M6 76%, M7 7%                          25 + 0               +96 ps         +117 ps
+scan      u_lane0 to u_lane1                                    8                 none at the top                                                                                                   M2 19%, M4 52%, M6 25%                         49 + 0               +196 ps        +420 ps
+scan      port to all partitions                                1                 none at the top                                                                                                   M2 20%, M3 43%, M4 24%, M6 8%                  549 + 0              unconstrained  unconstrained
+scan      u_lane1 to u_lane2                                    8                 none at the top                                                                                                   M2 13%, M3 8%, M4 49%, M5 11%, M6 17%          51 + 0               +210 ps        +446 ps
+scan      u_lane2 to u_lane3                                    8                 none at the top                                                                                                   M2 37%, M4 38%, M6 17%                         53 + 0               +230 ps        +430 ps
+scan      u_lane3 to u_egress, u_ingress, u_merge, u_row_flags  8                 u_egress at (223.6, 131.1); u_ingress at (60.7, 112.7); u_merge at (255.2, 116.8); u_row_flags at (108.6, 144.3)  M2 16%, M4 46%, M5 14%, M6 19%                 28 + 0               +316 ps        +174 ps
+reset     u_core_reset to all partitions                        1                 u_core_reset at (82.2, 141.1)                                                                                     M2 18%, M3 17%, M4 37%, M5 9%, M6 19%          35 + 3               +127 ps        +64 ps
+pass      pass_in to pass_out                                   264               stage 1 at (181.3, 142.4); stage 2 at (181.2, 113.0)                                                              M3 14%, M5 13%, M7 71%                         1366 + 528           +144 ps        +39 ps
+========  ====================================================  ================  ================================================================================================================  =============================================  ===================  =============  =============
 
 Wires of each bus at the cuts:
 
-========  ==========================================  ==============  ======  ==============  =============  =============
-Bus       Source to sink                              west loop pins  centre  east loop pins  north channel  south channel
-========  ==========================================  ==============  ======  ==============  =============  =============
-row_in    u_ingress to u_lane0, u_lane2               1               0       0               0              0
-row_in    u_ingress to u_lane1, u_lane3               171             156     0               0              0
-row_read  u_egress to u_lane0                         0               0       0               0              0
-row_read  u_egress to u_lane1                         0               1       0               0              0
-row_read  u_egress to u_lane2                         0               0       0               0              0
-row_read  u_egress to u_lane3                         0               1       0               0              0
-row_out   u_lane0 to u_egress                         133             121     0               0              0
-row_out   u_lane1 to u_egress                         0               0       0               0              0
-row_out   u_lane2 to u_egress                         134             126     0               0              0
-row_out   u_lane3 to u_egress                         0               0       0               0              0
-report    u_lane0 to u_row_flags                      0               0       0               0              0
-report    u_lane1 to u_row_flags                      0               29      28              0              0
-report    u_lane2 to u_row_flags                      0               0       0               0              0
-report    u_lane3 to u_row_flags                      0               29      29              0              0
-partial   u_lane0 to u_merge                          194             193     0               0              0
-partial   u_lane1 to u_merge                          0               0       0               0              0
-partial   u_lane2 to u_merge                          191             180     0               0              0
-partial   u_lane3 to u_merge                          0               0       0               0              0
-merged    u_merge to all partitions                   1               183     201             0              0
-sched     u_scheduler to all partitions               0               9       9               0              0
-status    u_lane0 to u_ingress, u_scheduler           0               1       0               0              0
-status    u_lane1 to u_ingress, u_scheduler           0               2       3               0              0
-status    u_lane2 to u_ingress, u_scheduler           0               1       0               0              0
-status    u_lane3 to u_ingress, u_scheduler           0               2       3               0              0
-cfg       u_ingress to all partitions                 18              19      19              0              0
-scan      u_ingress, u_merge, u_row_flags to u_lane0  2               2       0               0              0
-scan      u_lane0 to u_lane1                          0               7       8               0              0
-scan      port to all partitions                      5               18      2               0              0
-scan      u_lane1 to u_lane2                          0               8       8               0              0
-scan      u_lane2 to u_lane3                          0               6       8               0              0
-scan      u_lane3 to port                             8               8       8               0              0
-reset     u_core_reset to all partitions              4               3       1               0              0
-pass      pass_in to pass_out                         2               17      0               264            264
-other     clock, tie-offs, unit to unit               84              47      338             0              0
-========  ==========================================  ==============  ======  ==============  =============  =============
+========  ====================================================  ==============  ======  ==============  =============  =============
+Bus       Source to sink                                        west loop pins  centre  east loop pins  north channel  south channel
+========  ====================================================  ==============  ======  ==============  =============  =============
+row_in    u_ingress to u_lane0, u_lane2                         0               0       0               0              0
+row_in    u_ingress to u_lane1, u_lane3                         167             171     0               0              0
+row_read  u_egress to u_lane0                                   0               0       0               0              0
+row_read  u_egress to u_lane1                                   0               1       0               0              0
+row_read  u_egress to u_lane2                                   0               0       0               0              0
+row_read  u_egress to u_lane3                                   0               0       0               0              0
+row_out   u_lane0 to u_egress                                   132             131     0               0              0
+row_out   u_lane1 to u_egress                                   0               0       0               0              0
+row_out   u_lane2 to u_egress                                   133             134     0               0              0
+row_out   u_lane3 to u_egress                                   0               0       0               0              0
+report    u_lane0 to u_row_flags                                0               0       0               0              0
+report    u_lane1 to u_row_flags                                0               29      29              0              0
+report    u_lane2 to u_row_flags                                0               0       0               0              0
+report    u_lane3 to u_row_flags                                0               29      28              0              0
+partial   u_lane0 to u_merge                                    190             194     0               0              0
+partial   u_lane1 to u_merge                                    0               0       0               0              0
+partial   u_lane2 to u_merge                                    190             190     0               0              0
+partial   u_lane3 to u_merge                                    0               0       0               0              0
+merged    u_merge to all partitions                             0               197     200             0              0
+sched     u_scheduler to all partitions                         0               10      9               0              0
+status    u_lane0 to u_ingress, u_scheduler                     0               0       0               0              0
+status    u_lane1 to u_ingress, u_scheduler                     0               3       3               0              0
+status    u_lane2 to u_ingress, u_scheduler                     0               0       0               0              0
+status    u_lane3 to u_ingress, u_scheduler                     0               3       3               0              0
+cfg       u_ingress to all partitions                           18              19      19              0              0
+scan      port to u_lane0                                       8               0       0               0              0
+scan      u_lane0 to u_lane1                                    0               8       8               0              0
+scan      port to all partitions                                4               3       4               0              0
+scan      u_lane1 to u_lane2                                    0               8       8               0              0
+scan      u_lane2 to u_lane3                                    0               8       8               0              0
+scan      u_lane3 to u_egress, u_ingress, u_merge, u_row_flags  1               3       8               0              0
+reset     u_core_reset to all partitions                        5               3       1               0              0
+pass      pass_in to pass_out                                   0               14      0               264            264
+other     clock, tie-offs, unit to unit                         86              52      355             0              0
+========  ====================================================  ==============  ======  ==============  =============  =============
 
 Tracks at the cuts, with 70% of the free tracks counted usable:
 
 ==============  =============  =========  =============  ===========  ======  ====  =====================
 Cut             Position (um)  Layers     Wires on them  Free tracks  Usable  Used  Wires on other layers
 ==============  =============  =========  =============  ===========  ======  ====  =====================
-west loop pins  x = 88.6       M4 and M6  539            1731         1211    45%   M2 409
-centre          x = 181.4      M4 and M6  828            1730         1211    68%   M2 341
-east loop pins  x = 274.3      M4 and M6  450            1731         1211    37%   M2 215
-north channel   y = 203.6      M5 and M7  264            5354         3747    7%    none
-south channel   y = 51.8       M5 and M7  264            5354         3747    7%    none
+west loop pins  x = 88.6       M4 and M6  641            1785         1249    51%   M2 293
+centre          x = 181.4      M4 and M6  956            1784         1248    77%   M2 254
+east loop pins  x = 274.3      M4 and M6  562            1785         1249    45%   M2 121
+north channel   y = 203.6      M5 and M7  264            4803         3362    8%    none
+south channel   y = 51.8       M5 and M7  264            4803         3362    8%    none
 ==============  =============  =========  =============  ===========  ======  ====  =====================
 
 .. end of the tables written by scripts/bus_plan.py
@@ -232,61 +230,57 @@ south channel   y = 51.8       M5 and M7  264            5354         3747    7%
 Findings
 ========
 
-The figures above come from a routed top that was built against the abstract of the placed
-partition, with flat timing that joins it to the routed partition. Neither level is signed off,
-and the following holds for that layout.
+The figures above come from the final layouts of both levels, those that the full sign-off
+runs recorded in runs/11_final_signoff.rst judged, with flat timing of both levels.
 
-Centre cut. The routed top crosses the centre cut with 1,169 wires, of which 828 run on M4 and
-M6 (68% of the 1,211 usable tracks) and 341 on M2. The pin spans of the same nets give 1,216.
-Kept to M4 and M6 alone, the crossing wires would fill 97% of the usable tracks, so the
-50.22 um spine holds the buses only because the router takes M2 for about 30% of them, and
-M2 carries a sixth to a third of the length of the long buses. The specification's first
-estimate of about 1,000 wires was low by about a fifth. A spine of 55.35 um (205 rows) gives
-about 120 more usable tracks on M4 and M6, and it is the first change to make if the buses must
-leave M2 or the route shows detours at the centre.
+Centre cut. 1,210 wires cross the centre cut, 956 of them on M4 and M6 (77% of the 1,248
+usable tracks) and 254 on M2. The specification's first estimate of about 1,000 wires was low
+by about a fifth. The 50.22 um spine holds the buses because the router takes M2 for about a
+fifth of them. A spine of 55.35 um (205 rows) gives about 120 more usable tracks on M4 and M6,
+and it is the first change to make if the buses must leave M2.
 
-Merge position. The placer put the merge input registers at x = 253 to 259 um and the broadcast
-registers at x = 292 um, east of the centre and near the check-state memories at x = 310 to
-341 um. The partial buses of the west pair therefore run about 200 um to the merge, with 1,209
-and 1,434 buffers, while those of the east pair have 21 and 17. The merged broadcast has 1,983
-buffers for 196 wires. Every loop bus keeps positive slack (the worst, +100 ps of setup and
-+40 ps of hold, is on the merged broadcast), so the loop keeps its six cycles with the spare
-station unused. A placement region that holds the merge at the centre would shorten the west
-pair's loop buses and take the merged broadcast off the east loop-pin cut, at the cost of
-longer wires to the check-state memories, which are outside the loop.
+Merge position. The merge input registers stand at x = 252 to 259 um and the broadcast
+registers at x = 291 um, east of the centre and beside the check-state memories. The partial
+buses of the west pair therefore run about 200 um to the merge, with 1,102 and 1,242 buffers,
+while those of the east pair have 20 and 19. The merged broadcast has 1,826 buffers for 196
+wires. Every loop bus keeps positive slack in the flat view (the least, +164 ps of setup and
++40 ps of hold at the slow corner, is on the merged broadcast), so the loop keeps its six
+cycles with the spare station unused.
 
-Pass-through. Both stations stand at the centre of the spine (stage 1 at y = 122.7 um and
-stage 2 at y = 112.7 um). All 264 wires cross each channel cut on M5 and M7, against 3,747
-usable tracks, and M7 carries two thirds of the bus's length. The bus has 1,208 buffers and
-528 inverters, +156 ps of setup slack and -27 ps of hold slack at the slow corner in the flat
-view.
+Pass-through. Both stations stand at the centre of the spine (stage 1 at y = 142.4 um and
+stage 2 at y = 113.0 um). All 264 wires cross each channel cut on M5 and M7, against 3,362
+usable tracks, and M7 carries 71% of the bus's length. The bus has 1,366 buffers and 528
+inverters, with +144 ps of setup and +39 ps of hold slack at the slow corner. Its first
+stations hold the design's least hold slack at the fast corner, +10.3 ps in the flat view,
+because their clock arrives about 33 ps after the mean arrival from which the input budget
+counts.
 
-Clocks. In the flat view the top's registers on port paths see the clock at a mean of 430 ps
-and the partitions' at 391 ps, 39 ps apart, and the port registers of both levels spread to
-55 ps from their mean. Both exceed the 30 ps that sign-off allows registers on port paths, and
-the hold miss of the pass-through stations comes from the same offset, because its port
-budget counts from the mean arrival. The top's tree must be balanced again against the routed
-partition's insertion delay.
+Clocks. In the flat view the port registers see the clock at a mean of 442.6 ps at the top
+and 452.1 ps in the partitions, 9.4 ps apart, and the farthest, u_ingress.row_east_index, is
+31.6 ps early against their common mean, within sign-off's 50 ps. The top's tree step puts a
+buffer in front of each partition's clock pin, so that the partition's port registers, 218.1 ps
+behind the pin at the slow corner, meet the top's registers beside them. At that step the
+estimate had them within 10 ps, and the routed layout has them 2 to 13 ps late.
 
-Scan. The last hop of the chains, from u_lane3 at the south-east to scan_out on the west edge,
-is about 320 um long with 79 buffers. In the functional mode its output delay of 500 ps leaves
-it 35 ps short, the only negative setup slack of any bus.
+Scan. The chains cross the spine between the partitions, each hop with about 50 buffers and
+at least +196 ps of setup slack at the functional clock. The hop from u_lane3 into the top's
+own segment reaches the first flop of each chain's segment, wherever the stitch order puts it,
+and keeps +316 ps, and scan_out leaves from a top register.
 
 Making the tables
 =================
 
-A layout session runs flow/scripts/bus_report.tcl on a database of the top. It reads the
-Liberty files (GARUT_LIBS, with the partition's view), the database (GARUT_ODB) and the
-functional constraints (GARUT_SDC, with SIGNOFF_MODE set), and writes the design as DEF, its
-routing guides, the slack at every pin and the clock arrival at every register on a port path
-into GARUT_OUT. It estimates the parasitics from placement, or extracts them from a routed
-database with the rules that GARUT_RCX_RULES names. With GARUT_NETLISTS in place of GARUT_ODB it links both levels from their netlists for flat timing,
-reads GARUT_SPEF for the top and GARUT_LANE_SPEF for each partition, and, with
-GARUT_CLOCKS=propagated, times the built clock tree. scripts/bus_plan.py then reads that DEF,
-the pin slacks, the LEF files of the kit, the memories and the partition, and the guides of a
-global route where there are no routed wires yet, and writes the tables. With --update
-doc/bus_plan.rst it replaces the tables of this document. It fails when the wires at a cut
-exceed its usable tracks.
+``make bus-plan`` builds them from the final layouts that the sign-off runs leave, and
+``make bus-plan BUS_PLAN_UPDATE=1`` also replaces the tables of this document. A flat layout
+session runs flow/scripts/bus_report.tcl on both levels' final netlists with their extracted
+parasitics at the slow corner (GARUT_NETLISTS, GARUT_SPEF and GARUT_LANE_SPEF, with
+GARUT_CLOCKS=propagated for the built clock tree), and writes the slack at every pin and the
+clock arrival at every register on a port path. Given a database of the top (GARUT_ODB) in
+place of the netlists, it times the partitions by their views and also writes the design as DEF
+and its routing guides, as for the earlier placed and global-routed tables. scripts/bus_plan.py
+then reads the DEF, the pin slacks, the LEF files of the kit, the memories and the partition,
+and the guides of a global route where there are no routed wires yet, and writes the tables.
+It fails when the wires at a cut exceed its usable tracks.
 
-Not yet run: the tables from the final, signed-off layouts of both levels, which the bus plan
-must finally match, and hold at the fast corner in the flat view.
+The tables give hold at the slow corner only. Hold at the fast corner is in the flat timing
+report of both levels (``make flat-timing``).

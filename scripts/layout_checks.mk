@@ -91,13 +91,15 @@ targets:
 		--lane-outline $(LAYOUT_LANE_OUTLINE) --top-def $(LAYOUT_TOP_DEF) --clock $(FLAT_TIMING_DIR)/clock.tsv \
 		> $(LAYOUT_CHECKS_DIR)/targets.txt; status=$$?; cat $(LAYOUT_CHECKS_DIR)/targets.txt; exit $$status
 
-# BUS_PLAN_UPDATE=1 also replaces the tables in the bus plan document
+# BUS_PLAN_UPDATE=1 also replaces the tables in the bus plan document; BUS_PLAN_RUN names the
+# run that made the layouts where it is not the checkout's
 BUS_PLAN_DOC ?= doc/bus_plan.rst
 bus-plan:
 	-$(MAKE) --no-print-directory $(FLAT_BUS_TABLES)
 	@mkdir -p $(LAYOUT_CHECKS_DIR)
 	python3 scripts/bus_plan.py --def $(LAYOUT_TOP_DEF) --lef $(LAYOUT_LEFS) --pins $(FLAT_TIMING_DIR)/pins.tsv \
-		--stage routed --output $(LAYOUT_CHECKS_DIR)/bus_plan.rst $(if $(filter 1,$(BUS_PLAN_UPDATE)),--update $(BUS_PLAN_DOC))
+		--stage routed --output $(LAYOUT_CHECKS_DIR)/bus_plan.rst $(if $(BUS_PLAN_RUN),--run "$(BUS_PLAN_RUN)") \
+		$(if $(filter 1,$(BUS_PLAN_UPDATE)),--update $(BUS_PLAN_DOC))
 
 # all three run whatever the others give, and the target fails if any of them failed
 layout-checks:
