@@ -77,7 +77,8 @@ those of the min-sum slice's RTL.
        reg_clk_en must toggle whenever clk runs.
      - ``+test=both_resets`` releases both resets together and pulses reg_rst_n while rst_n
        is low. Sign-off netlist simulation from random start states.
-     - Fixed. The both_resets run passes; netlist runs from random starts are not run yet.
+     - Fixed. The both_resets run passes on the RTL, and sign-off's netlist runs pass on the
+       synthesized and final netlists of both levels from three random starts and all ones.
    * - R6
      - With reg_clk_en registered, reg_clk rose one core cycle after the master's clock. The
        AXI4-Lite outputs then had 100 ps against their 900 ps output delay, while the
@@ -88,7 +89,8 @@ those of the min-sum slice's RTL.
      - ``+test=axil``, whose AXI4-Lite agent runs from its own gate on reg_clk_en and asserts
        that the s_axil outputs change only at that edge. Clock-gating check in sign-off
        timing.
-     - Fixed. The axil run's edge assertion passes; the gating check waits for sign-off timing.
+     - Fixed. The axil run's edge assertion passes, and sign-off's timing of both levels, clock
+       gating included, passes.
    * - R7
      - reg_clk samples every other core edge, so a one-cycle frame-done pulse could be missed
        with no interrupt, and a clear lasting one register cycle acted twice in the core.
@@ -124,9 +126,10 @@ those of the min-sum slice's RTL.
        east end and the row flags to the west end. The bus plan counts the tracks at every
        cut and sets the spine's height.
      - Global route of the top with no overflow. Track table of the bus plan.
-     - Fixed in the floorplan. A first global route of the top and the bus plan's track table
-       exist; the centre cut carries about 1,170 wires, more than the plan's estimate, and the
-       spine height is still under review.
+     - Fixed in the floorplan. The final top's global route leaves 3 gcell edges one track
+       each over the adjusted capacity (none short of real tracks) and routes with no
+       violation. Its centre cut carries 1,210 wires, 956 of them on M4 and M6 (77% of the
+       usable tracks) and 254 on M2, about a fifth more than the plan's estimate.
    * - R11
      - The plan capped LANES at 32, against the accepted range of 16 to 64.
      - serious
@@ -141,7 +144,7 @@ those of the min-sum slice's RTL.
      - The 3% limit is split as 0.5% in a partition and 2.5% at the top, with a bump for
        each rail every 50 um.
      - Sign-off static IR drop (ir) at both levels, with sources at the bump points.
-     - Fixed in the plan. Sign-off ir not run yet.
+     - Fixed. Sign-off's static drop is 0.40% in the partition and 2.19% at the top.
    * - R13
      - No run measured the outer loop's latency, which the deliverables require from the
        final netlists.
@@ -149,7 +152,8 @@ those of the min-sum slice's RTL.
      - The project's netlist simulation measures both fixed latencies.
      - Netlist simulation script: the loop in at most 6 cycles and the pass-through in
        exactly 2, on the final netlists.
-     - Fixed in the plan. The netlist simulation is not run yet.
+     - Fixed. The final netlists give the loop in 6 cycles in all four partitions and the
+       pass-through in 2 (``make sim-checks``).
    * - R14
      - A single configuration copy taken at frame start changed the offset under the
        previous frame's remaining layers.

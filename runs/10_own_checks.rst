@@ -3,7 +3,9 @@ The project's own checks on the layouts
 =======================================
 
 Runs on the routed partition and the routed top of commit 8ff37f1's flow, before the last
-changes to the top's flow.
+changes to the top's flow. Run 11 (11_final_signoff.rst) repeats these checks on the final
+layouts, where the two failures below are gone. The 30 ps bar of the port-register skew below
+is a misreading of sign-off's bar, which is 50 ps at 1 GHz; the 55 ps fails that too.
 
 Scan flush (scripts/sim_scan_shift.sh). The script finds each chain's length and polarity in
 the netlist and flushes a pattern through all 8 chains, expecting unknown output before the

@@ -111,8 +111,18 @@ figures there are not final. Overflow and DRC are empty until a run routes.
      -
      - 0
      - 92,687 um2 die, 30,336 cells placed, IR 2.39%
+   * - 11
+     - 728f384
+     - both
+     - final layouts; SIGNOFF PASS at both levels, flat timing and targets pass
+     - +66.5 / +83.1; flat +48.8
+     - 0
+     - +9.8 / +10.3; flat +10.3
+     - top: 3 gcell edges, 1 track each over the adjusted capacity
+     - 0
+     - top 30,505 cells placed, IR 2.19%
 
 Records: 01_rtl_bench.rst, 02_mutants_front_end.rst, 03_mutants.rst, 04_lane_place.rst,
-05_top_place.rst, 06_lanes.rst, 07_lane_route.rst, 08_lane_signoff.rst, 10_own_checks.rst. Run 09 has no record of
-its own yet; its figures are those of its report, and its open items stand in signoff/pending
-and in the README.
+05_top_place.rst, 06_lanes.rst, 07_lane_route.rst, 08_lane_signoff.rst, garut_ecc_signoff.rst
+(run 09), 10_own_checks.rst (the own checks on the layouts of runs 08 and 09) and
+11_final_signoff.rst with 11_signoff_verdicts.txt. Where two levels share a row, the partition's figure comes first.

@@ -2,19 +2,19 @@ name,figure,value
 garut_ecc,bench_frame_cycles,986
 garut_ecc,bench_lanes,32
 garut_ecc,bench_pass_cycles,2
-garut_ecc,cell_area_um2,3994.54
+garut_ecc,cell_area_um2,4010.68
 garut_ecc,core_area_um2,17336.2
 garut_ecc,die_area_um2,92686.8
 garut_ecc,excepted_endpoints,0
 garut_ecc,exceptions,2
 garut_ecc,frame_cycles_at_32_lanes,986
-garut_ecc,hold_slack_ns,0.002641
+garut_ecc,hold_slack_ns,0.010329
 garut_ecc,period_ns,1
-garut_ecc,power_mw,41.3844
-garut_ecc,setup_slack_ns,0.037553
+garut_ecc,power_mw,231.749
+garut_ecc,setup_slack_ns,0.083076
 garut_ecc,synth_cells,13909
-garut_ecc,timed_endpoints,24054
-garut_ecc,wire_length_um,497584
+garut_ecc,timed_endpoints,24052
+garut_ecc,wire_length_um,496131
 garut_row_lane,bench_frame_cycles,986
 garut_row_lane,bench_lanes,32
 garut_row_lane,bench_pass_cycles,2
