@@ -638,11 +638,15 @@ module garut_ecc_tb;
 
   // derived frames are built in one process of their own, so that the simulator builds this
   // code once: two frames of row-code patterns (the second with ten rows that keep the first
-  // pass's wrong locations), two frames that decode in exactly four iterations
-  // (with erased rows at local row 19 of every partition, under the reset configuration and
-  // under offset 2 with failed rows at magnitude 1), or one that fails in four and would
-  // decode in five
+  // pass's wrong locations), two frames that decode in exactly four iterations (under the
+  // reset configuration and under offset 2 with failed rows at magnitude 1), or one that fails
+  // in four and would decode in five. The marginal frames erase local row 6 of every
+  // partition, whose channel value passes the first staging register, and one row for each of
+  // layers 1 to 3 whose bit 0 is then the only erased edge of check 21 in partition 2, so
+  // that partition's second minimum reaches that bit.
   typedef enum int {DERIVE_NONE, DERIVE_ROW_CODE, DERIVE_MARGINAL, DERIVE_FAILING} derive_t;
+
+  localparam int unsigned DERIVE_SEED [4] = '{0, 1001, 1005, 1003};
 
   derive_t derive_kind;
 
@@ -655,7 +659,7 @@ module garut_ecc_tb;
     derive_kind = DERIVE_NONE;
     forever begin
       wait (derive_kind != DERIVE_NONE);
-      seed_sequence(32'd1000 + 32'(derive_kind));
+      seed_sequence(DERIVE_SEED[derive_kind]);
       check_reference(1);
       case_codeword(1, clean);
       frames = derive_kind == DERIVE_FAILING ? 1 : 2;
@@ -670,7 +674,7 @@ module garut_ecc_tb;
         end else begin
           chosen.delete();
           if (derive_kind == DERIVE_MARGINAL) begin
-            chosen = '{76, 77, 78, 79};
+            chosen = '{24, 25, 26, 27, 150, 214, 22};
           end
           marginal_frame(clean, configuration, derive_kind == DERIVE_MARGINAL, derive_kind == DERIVE_MARGINAL ? 4 : 8, chosen, raw);
         end
