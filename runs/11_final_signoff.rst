@@ -2,10 +2,11 @@
 Final layouts of both levels and sign-off
 =========================================
 
-Runs: ``make gds-lane views-lane gds-top image-top``, then ``make signoff-lane``,
-``make signoff-top``, ``make layout-checks BUS_PLAN_UPDATE=1`` and ``make sim-checks``, all from
-commit 728f384 (the commits after it change documents and the targets script only). The layout
-stages ran on 8 threads, the sign-off runs with ``-j 8``.
+Runs: ``make gds-lane views-lane gds-top image-top`` from commit 728f384, then with the bench
+of commit 8e1a94a ``make signoff-lane SIGNOFF_ARGS=--record``, ``make signoff-top
+SIGNOFF_ARGS=--record``, ``make layout-checks`` and ``make sim-checks``. The commits after
+728f384 change documents, the bench, the targets script and make targets, and no input of a
+layout. The layout stages ran on 8 threads, the sign-off runs with ``-j 8``.
 
 What changed since runs 08 and 09
 =================================
@@ -51,7 +52,7 @@ in 11_signoff_verdicts.txt.
 =======================================  ========================  ==========================
 Figure                                   garut_row_lane            garut_ecc
 =======================================  ========================  ==========================
-verdict                                  PASS, 28 checks           PASS, 29 checks
+verdict                                  PASS, 27 checks           PASS, 29 checks
 setup slack, func, SS                    +66.5 ps                  +83.1 ps
 hold slack, FF (func and shift)          +9.8 ps                   +10.3 ps
 port register skew, SS                   23.1 ps                   20.5 ps
@@ -59,15 +60,19 @@ static IR drop, VDD / VSS                0.40% / 0.38%             1.93% / 2.19%
 power, workload run, TT                  47.6 mW                   231.7 mW, partitions included
 cells placed                             34,145                    30,505
 DRC, router violations                   0, 0                      0, 0
-mutants, all / control                   28 of 30 / 18 of 20       29 of 30 / 17 of 20
+mutants, all / control                   29 of 30 / 18 of 20       29 of 30 / 18 of 20
 coverage, lines / branches               100% / 100%               100% / 100%
 =======================================  ========================  ==========================
 
-The top's check of levels reads the partition's run, which passed on the same GDS and RTL, and
-counts 122,617 cells over both levels. The top's power counts each partition with the 47.6 mW
-of its own run. The top's first full run passed every check but record, whose figures in
-runs/signoff.csv were those of run 09 (setup +37.6 ps, power 41.4 mW before the partitions'
-power was counted); the run above was made with ``--record``.
+Both runs were repeated after the bench change that catches the former survivors top 93 and
+partition 25; the partition's run re-merged its GDS (the same layout in a new file), so the
+top's GDS was merged again from the same DEF before the top's last run, whose check of levels
+had failed on the file until then. The top's check of levels reads the partition's run, which
+passed on the same GDS and RTL, and counts 122,617 cells over both levels. The top's power
+counts each partition with the 47.6 mW of its own run. The top's first full run passed every
+check but record, whose figures in runs/signoff.csv were those of run 09 (setup +37.6 ps, power
+41.4 mW before the partitions' power was counted); both runs above were made with ``--record``,
+which writes the figures and leaves record not applicable.
 
 Own checks
 ==========

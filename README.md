@@ -32,7 +32,7 @@ the pairs, and the 264-bit pass-through on M7 from the north edge to the south.
 | Port-register skew across both levels | sign-off's bar, 50 ps at 1 GHz | 31.6 ps; top and partitions 9.4 ps apart (target 30 ps) | make targets |
 | Router violations, DRC | 0 | 0 and 0 at both levels | sign-off runs of both levels |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off runs of both levels |
-| Mutants caught, all / control | 85% / 70% | top 29 of 30 / 17 of 20, partition 28 of 30 / 18 of 20 | sign-off runs of both levels |
+| Mutants caught, all / control | 85% / 70% | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 | sign-off runs of both levels |
 
 All figures come from the layouts of commit 728f384 and the sign-off runs of both levels on them
 (runs/11_final_signoff.rst). The commits after it change documents, the targets script and make
@@ -63,12 +63,13 @@ final layouts; flat timing, targets, scan flush, four-state and latency scripts.
 
 Open and known weaknesses, none of which sign-off fails:
 
-- Mutant survivors. Partition: 25 and 26 (a bit of a row's staging magnitude, a bit of the t = 4
-  locator's shifted coefficient) survive the bench, although a hand-made copy of 26 was caught;
-  101 and 102 were reasoned to change no port. Top: 24 (a check-state read enable stuck at 1),
-  99 (the row-flag arbiter's turn) and 109 (the re-decode locator's window) were reasoned to
-  change no port, not proved; 93 (a magnitude compare of the min-sum slice) changes only a
-  second minimum and survives; the former survivor 26 is now caught.
+- Mutant survivors, each reasoned to change no port, none proved. Partition: 26 inverts the
+  output of a register that reloads its own output on a hold cycle, so the stored bit flips
+  every hold cycle and reads true in the one state that reads it; 101 and 102 (the re-decode's
+  held syndrome and the Chien root count updated every cycle). Top: 24 (a check-state read
+  enable stuck at 1), 99 (the row-flag arbiter's turn) and 109 (the re-decode locator's window
+  shifting one cycle early). The bench now catches the former survivors top 26 and 93 and
+  partition 25.
 - Hold at the fast corner is the thinnest margin, +10.3 ps at the pass-through's first
   stations, whose clock arrives about 33 ps after the mean from which their input budget counts.
 - The centre cut carries 1,210 wires, a fifth more than planned, 254 of them on M2.
