@@ -35,9 +35,10 @@ the pairs, and the 264-bit pass-through on M7 from the north edge to the south.
 | Mutants caught, all / control | 85% / 70% | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 | sign-off runs of both levels |
 
 All figures come from the layouts of commit 728f384 and the sign-off runs of both levels on them
-(runs/11_final_signoff.rst). The commits after it change documents, the targets script and make
-targets, and no input of a layout. Figures that rest on the memories' typical-only views (paths
-through the macros, power, IR drop) are estimates.
+with the bench of commit 8e1a94a (runs/11_final_signoff.rst). The commits after 728f384 change
+documents, the bench, the targets script and make targets, and no input of a layout. Figures
+that rest on the memories' typical-only views (paths through the macros, power, IR drop) are
+estimates.
 
 ## Status
 
