@@ -30,9 +30,9 @@ signoff_partial() {
 }
 
 function_group() {
-  step lane_function signoff_partial signoff/garut_row_lane.toml --only lock,design,bench,mutants \
+  step lane_function signoff_partial signoff/garut_row_lane.toml --only lock,design,bench,coverage,mutants \
     -j "$threads" --out build/signoff/ci_lane_function
-  step top_function signoff_partial signoff/garut_ecc.toml --only lock,design,bench,mutants \
+  step top_function signoff_partial signoff/garut_ecc.toml --only lock,design,bench,coverage,mutants \
     -j "$threads" --out build/signoff/ci_top_function
 }
 

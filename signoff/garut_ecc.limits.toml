@@ -88,3 +88,11 @@ max = 1024
 figure = "bench_pass_cycles"
 min = 2
 max = 2
+
+[[goal]]
+figure = "bench_redecoded_rows"
+min = 32
+
+[[goal]]
+figure = "die_area_um2"
+max = 92700
