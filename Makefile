@@ -118,8 +118,17 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_FLOW_INPUTS) FORCE
 # partition: final database, DEF, netlist and GDS
 gds-lane: $(LANE_RESULTS)/6_final.gds
 
+# The flow's merge depends on a phony target, so every call of its finish merges the GDS again,
+# and the new file differs in its time stamps alone. A level's sign-off run is tied to the bytes
+# of the partition's GDS, so the merge runs only when the final DEF has changed.
+gds_stamp = gds_sum=$$(sha256sum $(2) | sha256sum | cut -c1-64) && \
+	if [ -s $(1)/6_final.gds ] && [ "$$(cat $(1)/6_final.gds.inputs 2>/dev/null)" = "$$gds_sum" ]; then \
+		echo "$(1)/6_final.gds: final DEF unchanged, no new merge"; \
+	else rm -f $(1)/6_final.gds $(1)/6_1_merged.gds $(1)/6_final.gds.inputs && $(3) finish && echo $$gds_sum > $(1)/6_final.gds.inputs; fi
+
 $(LANE_RESULTS)/6_final.gds: $(LANE_FLOW_INPUTS) FORCE
-	$(lane_flow) finish
+	$(lane_flow) $(CURDIR)/$(LANE_RESULTS)/6_final.v $(CURDIR)/$(LANE_RESULTS)/6_final.sdc
+	@$(call gds_stamp,$(LANE_RESULTS),$(LANE_RESULTS)/6_final.def,$(lane_flow))
 
 # partition: functional timing at the slow and the fast corner, one corner a session as sign-off
 # reads it; the stage and the parasitics are chosen on make's command line

@@ -142,7 +142,8 @@ route-top: top-inputs
 
 # top: final database, DEF, netlist and the GDS with the partitions' merged
 gds-top: top-inputs
-	$(top_flow) finish
+	$(top_flow) $(CURDIR)/$(TOP_RESULTS)/6_final.v $(CURDIR)/$(TOP_RESULTS)/6_final.sdc
+	@$(call gds_stamp,$(TOP_RESULTS),$(TOP_RESULTS)/6_final.def $(TOP_LANE_GDS),$(top_flow))
 
 $(TOP_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.v: $(TOP_RESULTS)/3_place.odb flow/scripts/write_views.tcl
 	cd $(TOP_RESULTS) && $(call layout_script,$(CURDIR)/flow/scripts/write_views.tcl,write_views.log)
