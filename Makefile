@@ -242,14 +242,16 @@ ci:
 # the project's own simulation and layout checks
 include scripts/sim.mk
 include scripts/layout_checks.mk
+include scripts/handoff.mk
 
-# both levels from RTL to GDS, their sign-off runs and the project's own checks; the
-# partition's run comes first, since the top's check of levels reads it
+# both levels from RTL to GDS, their sign-off runs, the project's own checks and the hand-off
+# views; the partition's run comes first, since the top's check of levels reads it
 signoff: signoff-lane
 	$(MAKE) views-lane
 	$(MAKE) gds-top
 	$(MAKE) signoff-top
 	$(MAKE) layout-checks
 	$(MAKE) sim-checks
+	$(MAKE) handoff
 
 .PHONY: signoff

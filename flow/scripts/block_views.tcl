@@ -22,9 +22,16 @@ close $model_sdc
 set ::clock_tree_built 1
 read_sdc $work/${name}_model_$corner.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $work/${name}_$corner.spef
-read_spef $work/${name}_$corner.spef
+
+# parasitics: those of GARUT_SPEF where that file exists, else extracted here
+set spef $work/${name}_$corner.spef
+if {[info exists ::env(GARUT_SPEF)] && [file exists $::env(GARUT_SPEF)]} {
+  set spef $::env(GARUT_SPEF)
+} else {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+}
+read_spef $spef
 write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
 
 source [file join [file dirname [info script]] port_insertion.tcl]
