@@ -244,8 +244,9 @@ include scripts/sim.mk
 include scripts/layout_checks.mk
 include scripts/handoff.mk
 
-# both levels from RTL to GDS, their sign-off runs, the project's own checks and the hand-off
-# views; the partition's run comes first, since the top's check of levels reads it
+# both levels from RTL to GDS, their sign-off runs, the project's own checks, the hand-off
+# views, and the documents made from the layouts held against them; the partition's run comes
+# first, since the top's check of levels reads it
 signoff: signoff-lane
 	$(MAKE) views-lane
 	$(MAKE) gds-top
@@ -253,5 +254,6 @@ signoff: signoff-lane
 	$(MAKE) layout-checks
 	$(MAKE) sim-checks
 	$(MAKE) handoff
+	$(MAKE) doc-checks
 
 .PHONY: signoff

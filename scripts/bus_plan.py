@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import difflib
 import collections
 import datetime
 import os
@@ -803,6 +804,7 @@ def main():
     parser.add_argument("--run", help="the run that made the database, when it is not the checkout's")
     parser.add_argument("--output", required=True, help="file for the tables")
     parser.add_argument("--update", help="document whose generated part is replaced by the tables")
+    parser.add_argument("--check", help="document whose generated part must equal the tables")
     args = parser.parse_args()
 
     for path in [args.def_file, args.pins] + args.lef + ([args.guides] if args.guides else []):
@@ -922,6 +924,8 @@ def main():
         handle.write("\n".join(lines) + "\n")
     if args.update:
         update(args.update, lines)
+    if args.check:
+        faults += stale(args.check, lines)
 
     stage = "routed" if routed else "global-routed" if guided else "placed"
     print(f"bus_plan: {len(bits)} bus bits in {len(groups)} groups, {stage} design")
@@ -937,6 +941,21 @@ def place(points, units):
     xs = [p[0] for p in points]
     ys = [p[1] for p in points]
     return f"({micron(statistics.median(xs), units)}, {micron(statistics.median(ys), units)})"
+
+
+def stale(path, lines):
+    text = open(path).read()
+    begin = text.find(lines[0])
+    end = text.find(lines[-1])
+    if begin < 0 or end < 0:
+        return [f"{path} has no part written by this script"]
+    written = text[begin:end + len(lines[-1])].split("\n")
+    if written == lines:
+        print(f"bus_plan: {path} matches the layout")
+        return []
+    for line in list(difflib.unified_diff(written, lines, path, "layout", n=0, lineterm=""))[:12]:
+        print(f"bus_plan: {line}")
+    return [f"{path} differs from the layout; make bus-plan BUS_PLAN_UPDATE=1 rewrites it"]
 
 
 def update(path, lines):

@@ -91,20 +91,110 @@ targets:
 		--lane-outline $(LAYOUT_LANE_OUTLINE) --top-def $(LAYOUT_TOP_DEF) --clock $(FLAT_TIMING_DIR)/clock.tsv \
 		> $(LAYOUT_CHECKS_DIR)/targets.txt; status=$$?; cat $(LAYOUT_CHECKS_DIR)/targets.txt; exit $$status
 
-# BUS_PLAN_UPDATE=1 also replaces the tables in the bus plan document; BUS_PLAN_RUN names the
-# run that made the layouts where it is not the checkout's
+# BUS_PLAN_UPDATE=1 also replaces the tables in the bus plan document, and BUS_PLAN_CHECK=1
+# fails when they differ from the layouts; BUS_PLAN_RUN names the run that made the layouts
 BUS_PLAN_DOC ?= doc/bus_plan.rst
+BUS_PLAN_RUN ?= $(DOC_RUN_BUS_PLAN)
 bus-plan:
 	-$(MAKE) --no-print-directory $(FLAT_BUS_TABLES)
 	@mkdir -p $(LAYOUT_CHECKS_DIR)
 	python3 scripts/bus_plan.py --def $(LAYOUT_TOP_DEF) --lef $(LAYOUT_LEFS) --pins $(FLAT_TIMING_DIR)/pins.tsv \
 		--stage routed --output $(LAYOUT_CHECKS_DIR)/bus_plan.rst $(if $(BUS_PLAN_RUN),--run "$(BUS_PLAN_RUN)") \
-		$(if $(filter 1,$(BUS_PLAN_UPDATE)),--update $(BUS_PLAN_DOC))
+		$(if $(filter 1,$(BUS_PLAN_UPDATE)),--update $(BUS_PLAN_DOC)) $(if $(filter 1,$(BUS_PLAN_CHECK)),--check $(BUS_PLAN_DOC))
+
+# pin order of both levels from their abstracts; PIN_ORDER_CHECK=1 compares the document
+# with the abstracts instead of writing it
+PIN_ORDER_TOP_LEF ?= build/handoff/$(TOP).lef
+PIN_ORDER_LANE_LEF ?= build/handoff/$(LANE).lef
+PIN_ORDER_DOC ?= doc/pin_order.rst
+pin_order_output = $(if $(filter 1,$(PIN_ORDER_CHECK)),--output $(LAYOUT_CHECKS_DIR)/pin_order.rst \
+	--check $(PIN_ORDER_DOC),--output $(PIN_ORDER_DOC))
+.PHONY: pin-order
+pin-order:
+	@mkdir -p $(LAYOUT_CHECKS_DIR)
+	python3 scripts/pin_order.py --top $(PIN_ORDER_TOP_LEF) --partition $(PIN_ORDER_LANE_LEF) $(pin_order_output)
+
+# port budgets of the partition, each side of its boundary: the partition alone with its SDC,
+# the top with the partition's timing view, and both levels flat, one session a corner
+LAYOUT_LANE_SDC ?= constraints/$(LANE).func.sdc
+LAYOUT_LANE_VIEW_SS ?= $(ROUTED_VIEWS)/$(LANE)_slow.lib
+LAYOUT_LANE_VIEW_FF ?= $(ROUTED_VIEWS)/$(LANE)_fast.lib
+BUDGETS_DIR ?= build/budgets
+BUDGETS_DOC ?= doc/budgets.rst
+BUDGETS_RUN ?= $(DOC_RUN_BUDGETS)
+BUDGET_CORNERS = SS FF
+BUDGET_TABLES = $(foreach view,inside outside flat,$(foreach corner,$(BUDGET_CORNERS),\
+	$(BUDGETS_DIR)/$(view)_$(corner).tsv))
+
+BUDGET_CELL_LIBS_SS = $(SLOW_CELL_LIBS)
+BUDGET_CELL_LIBS_FF = $(FAST_CELL_LIBS)
+budget_session = GARUT_VIEW=$(1) GARUT_CORNER=$(2) SIGNOFF_MODE=func GARUT_TABLE=$@.part $(3) \
+	$(call layout_script,flow/scripts/budget_timing.tcl,$(BUDGETS_DIR)/$(1)_$(2).log) && mv $@.part $@
+
+$(BUDGET_TABLES): override NUM_CORES = $(FLAT_TIMING_THREADS)
+
+BUDGETS_INPUTS = $(BUDGETS_DIR)/inputs
+budget_input_names = $(flat_input_names) $(LAYOUT_LANE_SDC) $(LAYOUT_LANE_VIEW_SS) $(LAYOUT_LANE_VIEW_FF)
+$(BUDGETS_INPUTS): FORCE
+	@mkdir -p $(BUDGETS_DIR)
+	@echo "$(budget_input_names)" | cmp -s - $@ || echo "$(budget_input_names)" > $@
+
+# the sessions of one corner: $(call budget_rules,CORNER); the flat session finds the
+# partition's reference register in the partition's own table
+define budget_rules
+$(BUDGETS_DIR)/inside_$(1).tsv: $(LAYOUT_LANE_NETLIST) $(LAYOUT_LANE_SPEF_$(1)) $(LAYOUT_LANE_SDC) $(BUDGETS_INPUTS) \
+		flow/scripts/budget_timing.tcl
+	@rm -f $$@ $$@.part
+	@echo "budgets: the partition alone, $(1)"
+	@$$(call budget_session,inside,$(1),GARUT_LIBS="$(BUDGET_CELL_LIBS_$(1)) $(LANE_MACRO_LIBS)" \
+		GARUT_NETLISTS=$(LAYOUT_LANE_NETLIST) GARUT_DESIGN=$(LANE) GARUT_SDC=$(LAYOUT_LANE_SDC) \
+		GARUT_SPEF=$(LAYOUT_LANE_SPEF_$(1)))
+
+$(BUDGETS_DIR)/outside_$(1).tsv: $(LAYOUT_TOP_NETLIST) $(LAYOUT_TOP_SPEF_$(1)) $(LAYOUT_SDC_func) \
+		$(LAYOUT_LANE_VIEW_$(1)) $(BUDGETS_INPUTS) flow/scripts/budget_timing.tcl
+	@rm -f $$@ $$@.part
+	@echo "budgets: the top with the partition's timing view, $(1)"
+	@$$(call budget_session,outside,$(1),GARUT_LIBS="$(BUDGET_CELL_LIBS_$(1)) $(TOP_MACRO_LIBS) $(LAYOUT_LANE_VIEW_$(1))" \
+		GARUT_NETLISTS=$(LAYOUT_TOP_NETLIST) GARUT_DESIGN=$(TOP) GARUT_SDC=$(LAYOUT_SDC_func) \
+		GARUT_SPEF=$(LAYOUT_TOP_SPEF_$(1)))
+
+$(BUDGETS_DIR)/flat_$(1).tsv: $(BUDGETS_DIR)/inside_$(1).tsv $(call flat_inputs,$(1)) $(LAYOUT_SDC_func) \
+		$(BUDGETS_INPUTS) flow/scripts/budget_timing.tcl
+	@rm -f $$@ $$@.part
+	@echo "budgets: both levels flat, $(1)"
+	@$$(call budget_session,flat,$(1),GARUT_LIBS="$(FLAT_LIBS_$(1))" \
+		GARUT_NETLISTS="$(LAYOUT_LANE_NETLIST) $(LAYOUT_TOP_NETLIST)" GARUT_DESIGN=$(TOP) \
+		GARUT_SDC=$(LAYOUT_SDC_func) GARUT_SPEF=$(LAYOUT_TOP_SPEF_$(1)) GARUT_LANE_SPEF=$(LAYOUT_LANE_SPEF_$(1)) \
+		GARUT_INSIDE=$(BUDGETS_DIR)/inside_$(1).tsv)
+endef
+$(foreach corner,$(BUDGET_CORNERS),$(eval $(call budget_rules,$(corner))))
+
+# BUDGETS_UPDATE=1 replaces the tables of the budget document; without it the target fails
+# when they differ from what the layouts give
+.PHONY: budgets
+budgets:
+	@$(MAKE) --no-print-directory -k -j $(FLAT_TIMING_JOBS) $(BUDGET_TABLES) \
+		|| { echo "budgets: FAIL, a timing session failed"; exit 1; }
+	@mkdir -p $(LAYOUT_CHECKS_DIR)
+	python3 scripts/budgets.py --tables $(BUDGETS_DIR) --run "$(BUDGETS_RUN)" --output $(LAYOUT_CHECKS_DIR)/budgets.rst \
+		$(if $(filter 1,$(BUDGETS_UPDATE)),--update,--check) $(BUDGETS_DOC)
 
 # all three run whatever the others give, and the target fails if any of them failed
 layout-checks:
 	@status=0; \
 	for check in flat-timing targets bus-plan; do \
 		$(MAKE) --no-print-directory $$check || { echo "layout-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# The documents generated from the layouts name the run that made them. A run of make signoff
+# from a clean checkout rebuilds those layouts exactly, so the documents must then match them.
+DOC_RUN_BUS_PLAN ?= built by the flow of commit 728f384 and signed off in run 11
+DOC_RUN_BUDGETS ?= the layouts of commit 728f384 and the sign-off runs of run 11
+.PHONY: doc-checks
+doc-checks:
+	@status=0; \
+	for check in "bus-plan BUS_PLAN_CHECK=1" budgets "pin-order PIN_ORDER_CHECK=1"; do \
+		$(MAKE) --no-print-directory $$check || { echo "doc-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -174,19 +174,16 @@ signoff-top:
 	signoff run $(TOP_SIGNOFF) -j 8 --out $(TOP_SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 		-D lane_views=$(TOP_VIEWS) $(SIGNOFF_ARGS) > $(TOP_SIGNOFF_OUT).log 2>&1; status=$$?; tail -3 $(TOP_SIGNOFF_OUT).log; exit $$status
 
-# picture of the routed top, drawn by OpenROAD from the final DEF
-TOP_IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TOP_VIEWS)/$(LANE).lef
+# picture of the top from its GDS with the partitions merged in: the cells of both levels by
+# kind, the memories and the partitions' outlines, drawn by KLayout
+TOP_PICTURE_GDS ?= $(TOP_RESULTS)/6_final.gds
+TOP_PICTURE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeregfile_64x64.lef fakeram7_256x32.lef)
 
 .PHONY: image-top
-image-top: $(TOP_RESULTS)/6_final.def flow/scripts/top_image.tcl flow/scripts/top_image_view.tcl
+image-top: $(TOP_PICTURE_GDS) flow/scripts/top_picture.py
 	mkdir -p doc/images
-	GARUT_LEFS="$(TOP_IMAGE_LEFS)" GARUT_DEF=$(TOP_RESULTS)/6_final.def GARUT_ROOT=$(CURDIR) \
-	GARUT_RESOLUTION=0.45 GARUT_IMAGE=doc/images/$(TOP).png QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -no_splash -exit flow/scripts/top_image.tcl > $(TOP_BUILD)/image.log 2>&1 \
-		|| { tail -20 $(TOP_BUILD)/image.log; exit 1; }
-	@ls -l doc/images/$(TOP).png
+	python3 flow/scripts/top_picture.py --gds $(TOP_PICTURE_GDS) --lef $(TOP_PICTURE_LEFS) \
+		--width 1300 --output doc/images/$(TOP).png
 
 # the bump points for the drop analysis, from the M9 straps of the final DEF
 .PHONY: bumps-top

@@ -1,0 +1,183 @@
+======================================
+Port budgets of the row-lane partition
+======================================
+
+Every port of garut_row_lane but clk and the scan ports is registered inside the partition,
+so a path across its boundary runs from a flop on one side to a flop on the other within one
+cycle of clk, 1,000 ps. The partition's SDC splits that cycle at the pin. For an input, the top
+has 650 ps from the clock edge until the data reaches the pin (input delay), and for an output
+the top has 650 ps from the pin to its own capturing flop (output delay). The partition keeps
+the other 350 ps, and its own checks spend 30 ps of that on setup uncertainty. Both minimum
+delays are 0 ps, so each side must meet hold by itself, with 8 ps of hold uncertainty inside.
+The budgets count from the mean clock arrival at the partition's registers. In each session
+the SDC names the register nearest that mean as the reference pin of every port delay.
+
+Figures
+=======
+
+All slack is in ps, setup at the slow corner (SS) and hold at the fast corner (FF), and a
+group's figure is its worst over the group's pins and, outside and flat, over all four
+partitions. Each session times one corner in functional mode, with the built clock trees
+propagated and the parasitics that the sign-off runs extracted.
+
+Inside
+    The partition alone, its final netlist with its SPEF and its SDC. The figure is the slack
+    of the partition's own paths from an input port or to an output port against the port's
+    budget, as the SDC sets it, clock uncertainty included.
+
+Outside
+    The top alone, its final netlist with its SPEF and its SDC, with each partition as its
+    timing view (Liberty) of the same corner. Let b be the clock arrival at the partition's
+    reference register in the flat design of the same corner, midway between its early and
+    late arrival. For an input pin, setup slack is b + 650 ps less the latest arrival at the
+    pin, and hold slack is the earliest arrival less b. For an output pin, setup slack is the
+    latest time the data may leave the pin for the top's flops to capture it less
+    b + 350 ps, and hold slack is b less the earliest time it may leave. The top's checks
+    are read without clock uncertainty, since the partition's own checks hold it.
+
+Flat
+    Both levels linked from their final netlists, each level's SPEF (the partitions' by
+    instance path) and the top's SDC, as the flat timing of both levels reads them. The figure
+    is the worst slack of any path through one of the group's pins.
+
+Flat less sum
+    For each pin of each partition, the flat figure less the inside figure of its port and
+    the outside figure of that pin, over the pins that have all three. It is 0 where the split
+    at the pin accounts for the path exactly. A positive value means the budget split is more
+    pessimistic than the flat analysis.
+
+The worst inside and the worst outside figure of a group mostly lie on different pins or in
+different partitions, so their sum is no estimate of the group's flat slack. The pin-by-pin
+column compares the three figures on the same pin, and shows how far the split itself departs
+from flat timing.
+
+Tables
+======
+
+.. tables written by scripts/budgets.py
+
+Figures from the layouts of commit 728f384 and the sign-off runs of run 11, in ps.
+
+Budgets of each port group, as the partition's SDC sets them:
+
+========  ====  =========  =====  ===========================  ===========
+Group     Pins  Direction  Clock  Given to the top, max / min  Kept inside
+========  ====  =========  =====  ===========================  ===========
+row_in    168   input      clk    650 / 0                      350
+row_read  8     input      clk    650 / 0                      350
+row_out   134   output     clk    650 / 0                      350
+report    40    output     clk    650 / 0                      350
+partial   195   output     clk    650 / 0                      350
+merged    196   input      clk    650 / 0                      350
+sched     9     input      clk    650 / 0                      350
+status    3     output     clk    650 / 0                      350
+cfg       19    input      clk    650 / 0                      350
+rst_n     1     input      clk    650 / 0                      350
+lane_id   2     input      clk    650 / 0                      350
+scan_en   1     input      clk    650 / 0                      350
+scan_in   8     input      clk    650 / 0                      350
+scan_out  8     output     clk    650 / 0                      350
+========  ====  =========  =====  ===========================  ===========
+
+Worst slack of each group, setup at SS and hold at FF, and the range of flat less inside and
+outside, pin by pin:
+
+========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
+Group     Setup inside  Setup outside  Setup flat  Setup flat less sum  Hold inside  Hold outside  Hold flat  Hold flat less sum
+========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
+row_in    +113.3        +32.8          +174.6      +10.1 to +38.4       +9.6         +26.0         +52.4      +10.0 to +22.1
+row_read  +89.0         +434.8         +580.0      +15.5 to +30.6       +15.1        +26.3         +59.4      +12.4 to +15.5
+row_out   +106.9        +14.1          +146.4      -18.1 to +9.2        +38.7        +15.3         +56.6      -7.1 to +0.0
+report    +62.4         +30.1          +157.1      -6.9 to +13.9        +42.9        +9.1          +65.5      -17.7 to +0.0
+partial   +93.5         +28.5          +174.6      -10.7 to +13.1       +38.1        +9.9          +55.1      -17.8 to +2.1
+merged    +92.8         +2.3           +163.5      +14.0 to +50.8       +5.5         +23.7         +49.8      +4.4 to +24.0
+sched     +133.4        +156.4         +348.8      +15.7 to +33.4       +4.5         +45.4         +72.9      +9.9 to +17.6
+status    +85.3         +284.7         +382.4      -7.9 to +12.7        +40.5        +24.0         +65.6      -7.4 to +0.3
+cfg       +110.8        +60.2          +196.8      +13.2 to +35.0       +10.8        +43.1         +71.4      +12.3 to +21.7
+rst_n     +135.6        +121.8         +279.6      +21.1 to +25.8       +11.3        +94.6         +124.0     +17.8 to +21.7
+lane_id   +112.9        none           none        none                 +13.9        none          none       none
+scan_en   none          none           none        none                 none         none          none       none
+scan_in   +96.7         -41.2          +95.8       -21.1 to +62.1       +6.0         +31.2         +43.7      -10.7 to +13.9
+scan_out  +65.3         +113.5         +195.6      -13.8 to +15.2       +50.9        +16.6         +83.4      -11.8 to +1.2
+========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
+
+Reference pin of each corner, and its clock arrival late / early in each partition of the flat
+design:
+
+======  ==================================================  =============  =============  =============  =============
+Corner  Reference pin                                       u_lane0        u_lane1        u_lane2        u_lane3
+======  ==================================================  =============  =============  =============  =============
+SS      u_row_decoder.u_locator_t4.length[0]$_DFFE_PP_/CLK  460.6 / 388.5  457.0 / 385.4  460.6 / 388.5  467.7 / 394.4
+FF      u_row_decoder.u_chien.flag[10]$_DFFE_PP_/CLK        243.4 / 207.5  248.9 / 212.4  243.5 / 207.6  253.1 / 215.9
+======  ==================================================  =============  =============  =============  =============
+
+.. end of the tables written by scripts/budgets.py
+
+Findings
+========
+
+Every figure of the tables is positive but the outside setup slack of scan_in, and every flat
+figure is positive.
+
+The top's side is the tighter one for the wide buses. Of its 650 ps, the merged broadcast
+leaves 2.3 ps at SS (u_lane0/merged_data[81]), the row_out bus 14.1 ps (u_lane0/row_out_valid)
+and row_in 32.8 ps, while the partition keeps 89 to 136 ps of setup slack on every input group.
+The flat slack of these buses is +146 ps or more, so the cycle has margin, most of it in the
+partition's share. About 40 ps moved from the partition to the top, 690 ps to the top and 310
+ps kept inside, would even out the two sides of these buses.
+
+Inside hold at FF is thin on the broadcast inputs, +4.5 ps on sched_enable and +5.5 ps on
+merged_data[130], where the input delay of 0 ps leaves only the partition's own hold buffers.
+The flat hold of the same groups is +72.9 and +49.8 ps, because the top's path adds its own
+delay in front of the pin.
+
+For the input groups but scan_in the flat slack exceeds inside plus outside by 4 to 51 ps. The
+partition's check starts an input at the late arrival of its reference register and captures it
+at the early arrival of the capturing flop, and gets no credit for the clock path that the two
+share, whereas the flat analysis takes back the pessimism of a common clock path. For the
+output groups the partition's check does get that credit, between the launching flop and the
+reference register, and the sum falls within 18 ps of the flat slack on either side.
+
+scan_in reads -41.2 ps outside and +95.8 ps flat at SS. The scan chains are timed here in
+functional mode, where u_lane0's scan_in comes from the top's scan_in port, whose input delay
+of 500 ps leaves the top only 150 ps of the partition's 650 ps, and the scan_in of u_lane1 to
+u_lane3 comes from the previous partition's scan_out, so that its arrival includes that
+partition's clock-to-output. The same holds for scan_out of u_lane0 to u_lane2. Shift mode
+times these paths at the scan clock.
+
+lane_id is tied inside the top and scan_en is held at 0 in functional mode, so neither has a
+path outside or flat. The 11 report_record bits that the row flags do not keep, and
+partial_valid and partial_group of u_lane1 to u_lane3, have no load at the top and count in
+the inside figures only.
+
+The reference register is chosen by at_mean_arrival, which the SDC takes from the sign-off, and
+the layout tool reading the same SDC picks another register than the sign-off does. At FF its
+reference (u_row_decoder.u_chien.flag[10]) arrives 5.4 ps before the sign-off's
+(u_minsum_slice.old_state[567]) at its early arrival, and at SS 2.0 ps before at its late
+arrival. The inside figures shift by that much, so the inside hold of sched_enable reads +4.5
+ps here and +9.8 ps in the partition's sign-off run. The outside figures count from the same
+register, so inside plus outside does not depend on the choice.
+
+The layout tool and the sign-off's timer (OpenSTA) read an output delay with a reference pin
+differently. The layout tool takes the reference register's early arrival for a setup check and
+its late arrival for a hold check, as for a capturing flop, with credit for the clock path it
+shares with the launching flop. OpenSTA takes the late arrival for setup and the early one for
+hold, with no such credit. Its output figures are therefore better by about the spread between
+the reference register's early and late arrival, which is 43 ps at SS. report_index[5] has
++62.4 ps of setup slack at SS here and +99.6 ps in OpenSTA, and +149.9 ps against +184.4 ps of
+hold slack at SS. This is why the partition's sign-off run reads its worst setup slack, +66.5
+ps, on an inner path and not on this port. Input delays are read alike by both, and their
+figures differ only by the choice of reference register. With OpenSTA's reading the output
+groups would sum to more than their flat slack.
+
+Making the tables
+=================
+
+``make budgets`` runs six layout sessions, the partition alone, the top with the partition's
+views and both levels flat, each at SS and at FF (flow/scripts/budget_timing.tcl), two at a
+time with two threads each, and then scripts/budgets.py reads their tables from build/budgets/
+and fails when the tables above differ from them. ``make budgets BUDGETS_UPDATE=1`` replaces
+the tables of this document instead. The sessions read the final netlists and SPEF files of
+the sign-off runs of both levels, the partition's routed views and both levels' functional
+SDC, and BUDGETS_RUN names the run that made the layouts. The flat session of a corner reads
+the name of the reference register from the partition's session of that corner.

@@ -11,8 +11,12 @@ cycles.
 
 ![routed top level](doc/images/garut_ecc.png)
 
-The routed top level: the four partitions (outlines), the spine of top logic and buses between
-the pairs, and the 264-bit pass-through on M7 from the north edge to the south.
+The routed top level drawn from its GDS with the four partitions merged in, each partition
+with its row-buffer SRAMs and register files along its outer edge and its cells by kind, and
+between the pairs the spine with its row-flag SRAMs in the west, its check-state register files
+in the east and its logic, flip-flops and bus repeaters between them. The green outline marks
+the 264 pass-through wires on M7, which run from the north edge over the channel to their two
+stations in the spine and on to the south edge.
 
 ## Targets
 
@@ -60,7 +64,8 @@ Done: the specification, interface description, integration notes and review tab
 bit-exact reference model; the RTL of both levels (LANES 16, 32 and 64 elaborate and pass a
 bench run); the self-checking testbench (12 runs); constraints by mode; both levels through
 scan, clock trees, routing, GDS and sign-off; the partition's views; the bus plan from the
-final layouts; flat timing, targets, scan flush, four-state and latency scripts.
+final layouts; flat timing, targets, scan flush, four-state and latency scripts; the port
+budgets of the partition on both sides of its boundary and the pin order of both levels.
 
 Open and known weaknesses, none of which sign-off fails:
 
@@ -80,8 +85,8 @@ Open and known weaknesses, none of which sign-off fails:
 ## Use
 
 The tools the project needs are the installed `signoff` command (the sign-off), Verilator,
-OpenROAD and OpenROAD-flow-scripts (in /opt/orfs), Yosys, Python 3.11 with pytest and numpy,
-and the synthesis, place-and-route, simulation and equivalence tools listed in
+OpenROAD and OpenROAD-flow-scripts (in /opt/orfs), Yosys, Python 3.11 with pytest, numpy and
+KLayout's module (for the top's picture), and the synthesis, place-and-route, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst).
 
 The test command, which CI runs:
@@ -102,10 +107,12 @@ top against those views and the partition's GDS and runs the top's full sign-off
 the project's own checks of the final layouts (`make layout-checks`: flat timing, targets, bus
 plan) and netlists (`make sim-checks`: four-state runs, scan flush, fixed latencies). The layout
 stages always run on 8 threads, because their results depend on the thread count.
+`make budgets` and `make pin-order PIN_ORDER_CHECK=1` compare the port budgets and the pin order
+in doc/ with the final layouts and the abstracts, and fail when they differ.
 
 | Folder | Content |
 |---|---|
-| doc/ | specification, interface description, integration notes, review table |
+| doc/ | specification, interface description, integration notes, review table, bus plan, port budgets, pin order |
 | rtl/ | SystemVerilog of both levels; sim/ holds the macro and clock-gate models |
 | model/ | Python reference model; tests/model its tests, tests/cases the bench's cases |
 | tb/ | top-level testbench |
