@@ -229,7 +229,7 @@ clean-top:
 # top: floorplan and placement from the partition's abstract
 -include flow/$(TOP)/top.mk
 
-# elaboration and a short bench run at 16 and 64 lanes
+# the bench at 16, 32 and 64 lanes, with the workload's figures at each
 lanes-check:
 	THREADS=$(NUM_CORES) scripts/lanes_check.sh
 

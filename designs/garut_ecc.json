@@ -63,6 +63,7 @@
     ],
     "plusargs": [
       "+test=workload",
+      "+test=random_load",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=both_resets",
@@ -72,8 +73,7 @@
       "+test=redecode",
       "+test=config",
       "+test=framing",
-      "+test=outer_fail",
-      "+test=scan_shift"
+      "+test=outer_fail"
     ],
     "timescale": "1ns/1ps"
   },

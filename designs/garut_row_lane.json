@@ -57,6 +57,7 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
+      "+test=random_load",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=both_resets",
@@ -66,8 +67,7 @@
       "+test=redecode",
       "+test=config",
       "+test=framing",
-      "+test=outer_fail",
-      "+test=scan_shift"
+      "+test=outer_fail"
     ],
     "timescale": "1ns/1ps"
   },

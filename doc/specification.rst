@@ -184,30 +184,55 @@ phase 2 reads, new message and write-back            16 + 4
 A layer takes about 51 cycles from its first read to its last write, 16 layers about 820. The
 four check passes read 16 words each and take about 95 cycles together, and the first of them
 also captures the hard decisions. With about 20 cycles of command overhead a frame's outer
-decode takes about 935 cycles, within the frame period of 1,024. The testbench's workload run,
-with frames back to back, measures 955 to 986 cycles between frames.
+decode takes about 935 cycles, within the frame period of 1,024. Measured in the workload run
+(see Sizing), the layers take 850 cycles, the check passes 120 and the whole outer decode 969
+to 970.
 
-Re-decode and egress. After the check passes the scheduler pauses ingest at a boundary of a
-5-beat group, waits until every partition's first-pass pipeline is empty, and commands the
-re-decode. Each partition reads its 64 rows from the frame's row buffer in order, decodes again
-those that need it, and writes their records back. The scheduler then resumes ingest. The
-re-decode uses the row path and the row buffer alone, so it runs while the next frame's outer
-decode goes on in the slice. The
-frame is complete when all four partitions are done: its flags are final, the counters and the
-interrupt cause are updated, and egress starts. Egress sends the 256 rows in order, one row of
-128 data bits a beat, with the row's status on m_axis_tuser. The row buffer is free when the
-last beat has been accepted.
+Re-decode and egress. From the first check pass until the re-decode has ended, the scheduler
+pauses ingest at a boundary of a 5-beat group. After the last check pass it waits until every
+partition's first-pass pipeline is empty and commands the re-decode. Each partition reads its
+64 rows from the frame's row buffer in order, one every other cycle, and starts the row decoder
+on each row that needs it while the scan goes on. The decoder's records are written back between
+the reads. The scheduler then resumes ingest. The re-decode uses the row path and the row buffer
+alone, so it runs while the next frame's outer decode goes on in the slice. The frame is
+complete when all four partitions are done: its flags are final, the counters and the interrupt
+cause are updated, and egress starts. Egress sends the 256 rows in order, one row of 128 data
+bits a beat, with the row's status on m_axis_tuser. The row buffer is free when the last beat
+has been accepted.
 
-One row in eight decoded twice is a budget for the schedule, not a load that the outer code
-can correct. A row whose first pass fails erases its 8 stage bits, and 32 such rows give 256
-erased bits against 248 independent checks. With the reset configuration and 0 to 3 errors on
-the other rows, the reference model decodes 993 of 1,000 frames with 6 failed rows and 945 of
-1,000 with 8. The testbench's workload therefore runs 6 failed rows a frame, and the re-decode
-time at one row in eight is derived from the per-row cost below.
+A scan in which no row near its end is decoded again takes 134 cycles. The decoder works while
+the scan goes on, so a row decoded again adds only a few cycles, except where it waits behind
+another or comes late in the scan, where it adds up to its decode time of about 18 cycles. In
+the workload run, with 8 of its 64 rows decoded again, a partition took 147 to 171 cycles, and
+the frame's re-decode, from the command to the last partition's end, 162 to 172.
 
-At full rate a frame's ingest (320 cycles), its re-decode (64 reads plus about 15 cycles a
-re-decoded row, about 190 cycles at one row in eight) and its egress (256 cycles) overlap the
-next frame's outer decode, so the outer decoder sets the rate.
+The frames of the testbench's workload run decode one row in eight again, 8 rows of every
+partition and 32 of the frame. Random rows with 4 errors cannot give this load. A row whose
+first pass fails keeps its raw S7 as its stage symbol, which is then wrong in general, and 32
+such rows give 256 unreliable stage bits against 248 independent checks. With the reset
+configuration and 0 to 3 errors on the other rows, the reference model decodes 993 of 1,000
+random frames with 6 such rows and 945 of 1,000 with 8. The workload's rows are therefore built
+for the load. Each of the 32 has 4 errors whose own S7 is zero and which the first pass does not
+correct, so the row fails its first pass but its raw S7 is its true stage symbol, and the other
+rows have 0 to 3 errors. The outer code then only has to confirm the stage bits. With magnitude
+1 for a failed row and the reset values otherwise (CFG_RELIABILITY 0x1537, offset 1), every
+frame of the workload decodes and every row is delivered corrected. The reset configuration
+gives a failed row magnitude 0, its variables start at 0, and none of these frames decodes. The
+row decoder takes every row it decodes again through the same fixed steps, whether its first
+pass failed or the outer code changed its stage symbol, so the built rows load the schedule as
+any others would. The testbench's random_load run keeps random frames with 6 rows of 4 errors
+under the reset configuration, for the rows whose stage symbol the outer code corrects and the
+rows that the first pass miscorrects.
+
+At 32 lanes the outer decoder sets the rate. A frame's re-decode and egress overlap the next
+frame's outer decode, and the frame after next is ingested into the freed row buffer meanwhile.
+That ingest must end before the next frame's check passes begin, 850 cycles after the hand-off
+to the re-decode, or they pause it and the following outer decode waits for it. It ends about
+634 cycles plus the re-decode time after the hand-off (1 to the command, 2 from the re-decode's
+end to egress, 266 of egress, 4 to the next frame's first beat and about 361 of ingest), so the
+re-decode may take up to about 215 cycles, some 45 more than at one row in eight. In the
+workload run frames leave 961 to 977 cycles apart (FIGURE frame_cycles 977), which is the outer
+decode's 970 cycles give or take the difference between two frames' re-decode times.
 
 Row flags
 ---------
@@ -390,10 +415,20 @@ Sizing
 ======
 
 LANES, in the package garut_pkg, sets the slice width: 16, 32 or 64. The 29 macros and the
-floorplan are for 32. A layer takes 2W + 17 cycles from its command to its end and a check pass
-W + 9, with W = 512 / LANES, so with a few cycles of command overhead the outer decode of a
-frame takes about 1,540, 960 and 670 cycles at 16, 32 and 64 lanes. At 64 lanes ingest,
-re-decode and egress (about 770 cycles together) then set the frame period instead.
+floorplan are for 32. With W = 512 / LANES, a layer takes 2W + 21 cycles from its command to
+the next and a check pass W + 14, so the outer decode of a frame takes about 1,545, 970 and 682
+cycles at 16, 32 and 64 lanes. The re-decode, ingest and egress do not depend on the width.
+
+At 64 lanes the row buffers set the frame period instead. A buffer holds its frame through
+ingest, which the other frame's check passes and re-decode pause for about 260 cycles, the outer
+decode, the re-decode and egress, about 1,730 cycles at one row in eight. Two frames therefore
+take about 1,730 cycles, and they leave alternately about 680 and 1,050 cycles apart. The
+longest interval, which is what FIGURE frame_cycles reports, is then above 1,024 although the
+mean is about 865.
+
+``make lanes-check`` builds the testbench at each width with a probe of the frame scheduler
+bound in, and runs the workload and random_load runs. The figures below come from it, and the
+32-lane periods agree with the sign-off bench.
 
 =================================  ============  ===========  ============
 Figure                             LANES = 16    LANES = 32   LANES = 64
@@ -402,4 +437,10 @@ posterior word                     96 bits       192 bits     384 bits
 posterior macros a partition       3             3            6
 words a region (W)                 32            16           8
 macros in all                      29            29           41
+layers, cycles                     1,362         850          594
+check passes, cycles               184           120          88
+outer decode, cycles               1,546         970          682
+re-decode, one row in eight        162 to 172    162 to 172   162 to 172
+frame period, workload             1,553         977          1,049
+frame period, random_load          1,562         986          992
 =================================  ============  ===========  ============

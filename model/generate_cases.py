@@ -7,14 +7,19 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from garut_model import bch, frame, outer
+from garut_model import bch, frame, gf, outer
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
-WORKLOAD_FRAMES = 6
-WORKLOAD_HEAVY_ROWS = 6
-
 RESET = frame.Config()
+
+WORKLOAD_FRAMES = 6
+WORKLOAD_CONFIG = frame.Config(frame.reliability(7, 6, 4, 2, 1), 1)
+REDECODED_A_PARTITION = outer.CIRCULANT // 8
+
+RANDOM_LOAD_FRAMES = 6
+RANDOM_HEAVY_ROWS = 6
+
 CONFIG_SECOND = frame.Config(frame.reliability(7, 7, 7, 7, 0), 0)
 CONFIG_HEAVY_ROWS = 10
 
@@ -32,9 +37,28 @@ def light_errors(rng, heavy, low=0):
     return [frame.random_locations(rng, 4 if row in heavy else rng.randint(low, 3)) for row in range(frame.ROWS)]
 
 
-def workload_frame(rng, heavy_rows=WORKLOAD_HEAVY_ROWS):
+def random_frame(rng, heavy_rows=RANDOM_HEAVY_ROWS):
     heavy = set(rng.sample(range(frame.ROWS), heavy_rows))
     return frame.make_frame(rng, code, light_errors(rng, heavy))
+
+
+def stage_neutral_errors(rng):
+    # 4 errors with S7 = 0 that the first pass does not correct. The fourth location i solves
+    # alpha^(7 i) = S7 of the first three, which has one solution mod 255 because 7 is a unit.
+    while True:
+        locations = frame.random_locations(rng, 3)
+        s7 = bch.pattern_syndrome_s7(locations)
+        if s7 == 0:
+            continue
+        fourth = gf.LOG[s7] * pow(7, -1, gf.ORDER) % gf.ORDER
+        if fourth >= bch.ROW_BITS or fourth in locations:
+            continue
+        locations = tuple(sorted(locations + (fourth,)))
+        pattern = sum(1 << location for location in locations)
+        if bch.pattern_syndrome_s7(locations) != 0:
+            raise RuntimeError(f"errors at {locations} change S7")
+        if bch.first_pass(pattern).outcome == bch.FAILED:
+            return locations
 
 
 def search_pattern(rng, count, accept):
@@ -86,9 +110,31 @@ def write_lines(path, lines):
 
 def workload():
     case = Case("workload")
-    rng = random.Random(1001)
+    rng = random.Random(1006)
     for _ in range(WORKLOAD_FRAMES):
-        case.add_frame(workload_frame(rng))
+        errors = light_errors(rng, set())
+        for partition in range(outer.PARTITIONS):
+            for local in rng.sample(range(outer.CIRCULANT), REDECODED_A_PARTITION):
+                errors[outer.PARTITIONS * local + partition] = stage_neutral_errors(rng)
+        result = case.add_frame(frame.make_frame(rng, code, errors), WORKLOAD_CONFIG)
+
+        # one row in eight of every partition decoded again and corrected
+        for partition in range(outer.PARTITIONS):
+            rows = result.rows[partition::outer.PARTITIONS]
+            again = sum(row.redecoded and not row.failed for row in rows)
+            if again < REDECODED_A_PARTITION:
+                raise RuntimeError(
+                    f"workload: frame {len(case.expected) - 1} decodes {again} rows of partition {partition} again, "
+                    f"fewer than {REDECODED_A_PARTITION}"
+                )
+    return case
+
+
+def random_load():
+    case = Case("random_load")
+    rng = random.Random(1001)
+    for _ in range(RANDOM_LOAD_FRAMES):
+        case.add_frame(random_frame(rng))
     return case
 
 
@@ -142,7 +188,7 @@ def config():
     wanted = [(RESET, CONFIG_SECOND), (CONFIG_SECOND, RESET)]
     for used, other in wanted:
         while True:
-            candidate = workload_frame(rng, CONFIG_HEAVY_ROWS)
+            candidate = random_frame(rng, CONFIG_HEAVY_ROWS)
             good = decoder.decode(candidate.raw, used)
             if good.frame_failed or not frame.delivered_correctly(candidate, good):
                 continue
@@ -156,32 +202,32 @@ def framing():
     case = Case("framing")
     rng = random.Random(1004)
 
-    dropped = frame.ingress_beats(workload_frame(rng).raw)
+    dropped = frame.ingress_beats(random_frame(rng).raw)
     case.add_beats(dropped[:123], 123)
 
-    case.add_frame(workload_frame(rng, 2))
+    case.add_frame(random_frame(rng, 2))
 
-    dropped = frame.ingress_beats(workload_frame(rng).raw)
+    dropped = frame.ingress_beats(random_frame(rng).raw)
     extra = [rng.getrandbits(frame.BEAT_BITS) for _ in range(9)]
     case.add_beats(dropped + extra, frame.BEATS + len(extra))
 
-    case.add_frame(workload_frame(rng, 2))
+    case.add_frame(random_frame(rng, 2))
     return case
 
 
 def outer_fail():
     case = Case("outer_fail")
     rng = random.Random(1005)
-    result = case.add_frame(workload_frame(rng, 40), must_decode=False)
+    result = case.add_frame(random_frame(rng, 40), must_decode=False)
     if not result.frame_failed:
         raise RuntimeError("outer_fail: first frame decodes")
-    case.add_frame(workload_frame(rng, 2))
+    case.add_frame(random_frame(rng, 2))
     return case
 
 
 def measure_one(seed, heavy_rows):
     rng = random.Random(seed)
-    frame_input = workload_frame(rng, heavy_rows)
+    frame_input = random_frame(rng, heavy_rows)
     result = decoder.decode(frame_input.raw)
     return (not result.frame_failed) and frame.delivered_correctly(frame_input, result)
 
@@ -195,8 +241,8 @@ def measure(frames, heavy_rows, jobs):
 
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases under tests/cases")
-    parser.add_argument("--measure", type=int, metavar="FRAMES", help="decode random workload frames and report")
-    parser.add_argument("--rows", type=int, default=WORKLOAD_HEAVY_ROWS, help="rows with 4 errors a frame")
+    parser.add_argument("--measure", type=int, metavar="FRAMES", help="decode random frames and report")
+    parser.add_argument("--rows", type=int, default=RANDOM_HEAVY_ROWS, help="rows with 4 errors a frame")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
@@ -204,7 +250,7 @@ def main():
         measure(arguments.measure, arguments.rows, arguments.jobs)
         return
 
-    for build in (workload, redecode, config, framing, outer_fail):
+    for build in (workload, random_load, redecode, config, framing, outer_fail):
         build().write()
 
 

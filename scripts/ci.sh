@@ -44,7 +44,7 @@ flow_group() {
   step top_synthesis make NUM_CORES="$threads" synth-top
   step top_early signoff_partial signoff/garut_ecc.toml --early build/garut_ecc/synth/garut_ecc.v \
     --out build/signoff/ci_top_early
-  step lanes_16_64 make NUM_CORES="$threads" lanes-check
+  step lanes make NUM_CORES="$threads" lanes-check
 }
 
 step model python3 -m pytest -q tests/model

@@ -168,6 +168,10 @@ module garut_ecc_tb;
   int egress_row;
   int frames_out;
   longint unsigned tlast_edges [$];
+  int egress_redecoded;
+  int frame_redecoded [$];
+  int ingest_paused;
+  int frame_paused [$];
   longint unsigned release_edge [MAX_FRAMES];
 
   // egress
@@ -777,6 +781,8 @@ module garut_ecc_tb;
     first_beat_edge.delete();
     egress_queue.delete();
     egress_row = 0;
+    egress_redecoded = 0;
+    ingest_paused = 0;
     frames_out = 0;
     stall_valid = 1'b0;
     expected_frames_done = 0;
@@ -815,6 +821,7 @@ module garut_ecc_tb;
           end
           number_case_frame.push_back(segment_frame);
           first_beat_edge.push_back(segment_first_edge);
+          frame_paused.push_back(ingest_paused);
           egress_queue.push_back(started_frames);
           started_frames++;
         end else begin
@@ -824,6 +831,7 @@ module garut_ecc_tb;
       segment_length = 0;
       segment_frame = -1;
       segment_discard = 1'b0;
+      ingest_paused = 0;
     end
   endtask
 
@@ -851,12 +859,15 @@ module garut_ecc_tb;
     row_event_edge.push_back(cycle + 1);
     row_event_corrected.push_back(corrected);
     row_event_failed.push_back(failed);
+    egress_redecoded += int'(m_axis_tuser[TUSER_REDECODED]);
     egress_row++;
     if (egress_row == FRAME_ROWS) begin
       void'(egress_queue.pop_front());
       egress_row = 0;
       frames_out++;
       tlast_edges.push_back(cycle + 1);
+      frame_redecoded.push_back(egress_redecoded);
+      egress_redecoded = 0;
       expected_frames_done++;
       expected_causes[CAUSE_DONE] = 1'b1;
       if (expected[128 + TUSER_FRAME_FAILED]) begin
@@ -889,6 +900,9 @@ module garut_ecc_tb;
         fail($sformatf("ingest paused after beat %0d of a frame, inside a 5-beat group", segment_length));
       end
 
+      if (s_axis_tvalid && !s_axis_tready && !core_reset_current && !core_reset_previous) begin
+        ingest_paused++;
+      end
       if (s_axis_tvalid && s_axis_tready) begin
         beat_taken = 1'b1;
         accept_beat(next_beat);
@@ -1108,16 +1122,24 @@ module garut_ecc_tb;
   endtask
 
   // runs
-  task automatic run_workload();
+
+  // frames back to back. Only the workload prints figures, the steady-state frame period
+  // (the longest from the third interval on) and the fewest rows that egress marks as decoded
+  // again in any frame.
+  task automatic run_load(input string name, input bit figures);
     int lanes;
+    int fewest;
     longint unsigned interval;
     longint unsigned longest;
     logic [31:0] value;
-    load_case("workload");
+    load_case(name);
     start_run(case_frames);
     irq_must_be_low = 1'b1;
     expect_register(ADDRESS_ID, ID_VALUE, "ID");
     read_capability(lanes);
+    write_config(configs[0][16:0]);
+    expect_register(ADDRESS_CFG_RELIABILITY, {17'd0, current_config[14:0]}, "CFG_RELIABILITY");
+    expect_register(ADDRESS_CFG_OFFSET, {30'd0, current_config[16:15]}, "CFG_OFFSET");
     ingress_open = 1'b1;
     wait_beats(frame_first_beat[1] + 10);
     read_register(ADDRESS_STATUS, value);
@@ -1126,22 +1148,39 @@ module garut_ecc_tb;
     end
     finish_run();
     if (case_frames < 4) begin
-      fail("the workload needs at least four frames for a steady-state figure");
+      fail($sformatf("the %s case needs at least four frames for a steady-state figure", name));
+    end
+    if (frame_redecoded.size() != case_frames) begin
+      fail($sformatf("%0d frames left egress, the case has %0d", frame_redecoded.size(), case_frames));
     end
     longest = 0;
-    for (int i = 1; i < case_frames; i++) begin
-      interval = tlast_edges[i] - tlast_edges[i - 1];
-      $display("cycles from the last beat of frame %0d to that of frame %0d: %0d", i - 1, i, interval);
-      if (i >= 3 && interval > longest) begin
-        longest = interval;
+    fewest = FRAME_ROWS;
+    for (int i = 0; i < case_frames; i++) begin
+      if (i == 0) begin
+        $display("frame 0: ingest held %0d cycles, %0d rows decoded again", frame_paused[i], frame_redecoded[i]);
+      end else begin
+        interval = tlast_edges[i] - tlast_edges[i - 1];
+        $display("frame %0d: ingest held %0d cycles, %0d rows decoded again, last beat %0d cycles after that of frame %0d",
+                 i, frame_paused[i], frame_redecoded[i], interval, i - 1);
+        if (i >= 3 && interval > longest) begin
+          longest = interval;
+        end
+      end
+      if (frame_redecoded[i] < fewest) begin
+        fewest = frame_redecoded[i];
       end
     end
     if (pass_latency < 0) begin
       fail("no pass-through latency was measured");
     end
-    $display("FIGURE frame_cycles %0d", longest);
-    $display("FIGURE lanes %0d", lanes);
-    $display("FIGURE pass_cycles %0d", pass_latency);
+    if (figures) begin
+      $display("FIGURE frame_cycles %0d", longest);
+      $display("FIGURE redecoded_rows %0d", fewest);
+      $display("FIGURE lanes %0d", lanes);
+      $display("FIGURE pass_cycles %0d", pass_latency);
+    end else begin
+      $display("frame period %0d cycles, at least %0d rows decoded again a frame", longest, fewest);
+    end
   endtask
 
   bit background_stop;
@@ -1168,9 +1207,9 @@ module garut_ecc_tb;
     logic [31:0] data;
     logic [1:0] response;
     longint unsigned released;
-    load_case("workload");
+    load_case("random_load");
     if (case_frames < 6) begin
-      fail("the core reset run needs six frames of the workload");
+      fail("the core reset run needs six frames of the random load");
     end
     start_run(2);
     read_register(ADDRESS_CAPABILITY, capability);
@@ -1247,7 +1286,7 @@ module garut_ecc_tb;
     logic [31:0] data;
     bit dropped;
     logic [16:0] other_config;
-    load_case("workload");
+    load_case("random_load");
     start_run(2);
     ingress_open = 1'b1;
     master.write(ADDRESS_IRQ_ENABLE, 32'd7);
@@ -1315,7 +1354,7 @@ module garut_ecc_tb;
   endtask
 
   task automatic run_both_resets();
-    load_case("workload");
+    load_case("random_load");
     start_run(1);
     master.lock();
     read_after_register_reset(ADDRESS_ID, ID_VALUE, "ID");
@@ -1360,10 +1399,13 @@ module garut_ecc_tb;
     ingress_open = 1'b1;
     use_frames(3);
     finish_run();
+
+    // a scan shift after the frames, then both resets again
+    scan_shift();
   endtask
 
   task automatic run_backpressure();
-    load_case("workload");
+    load_case("random_load");
     start_run(3);
     irq_must_be_low = 1'b1;
     egress_random_ready = 1'b1;
@@ -1465,7 +1507,7 @@ module garut_ecc_tb;
     int high;
     int remaining;
     int frames;
-    load_case("workload");
+    load_case("random_load");
     frames = 3;
     start_run(frames);
     irq_must_be_low = 1'b1;
@@ -1650,7 +1692,7 @@ module garut_ecc_tb;
 
   task automatic run_flags();
     int frames;
-    load_case("workload");
+    load_case("random_load");
     frames = 4;
     start_run(frames);
     irq_must_be_low = 1'b1;
@@ -1745,17 +1787,15 @@ module garut_ecc_tb;
     end
   endtask
 
-  task automatic run_scan_shift();
-    start_run(0);
-    expect_register(ADDRESS_ID, ID_VALUE, "ID");
-
-    // shift with the functional checks off, pass-through still checked. Both resets are held
-    // low, because the chains of a netlist load every register of the partitions, and logic
-    // simulated as RTL beside them must stay in reset while they hold shifted bits.
+  // a shift with the functional checks off, pass-through still checked. Both resets are held
+  // low, because the chains of a netlist load every register of the partitions, and logic
+  // simulated as RTL beside them must stay in reset while they hold shifted bits.
+  task automatic scan_shift();
     core_step();
     core_check_enable = 1'b0;
     register_check_enable = 1'b0;
     known_check_enable = 1'b0;
+    irq_must_be_low = 1'b0;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     core_steps(2);
@@ -1775,6 +1815,7 @@ module garut_ecc_tb;
     core_check_enable = 1'b1;
     register_check_enable = 1'b1;
     known_check_enable = 1'b1;
+    irq_must_be_low = 1'b1;
     register_steps(3);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
@@ -1803,6 +1844,8 @@ module garut_ecc_tb;
     row_event_corrected.delete();
     row_event_failed.delete();
     tlast_edges.delete();
+    frame_redecoded.delete();
+    frame_paused.delete();
     next_beat = 0;
     beat_taken = 1'b0;
     beat_limit = 0;
@@ -1832,6 +1875,7 @@ module garut_ecc_tb;
     end
     case (test)
       "workload": watchdog_cycles = 15000;
+      "random_load": watchdog_cycles = 15000;
       "core_reset": watchdog_cycles = 12000;
       "reg_reset": watchdog_cycles = 12000;
       "both_resets": watchdog_cycles = 10000;
@@ -1842,11 +1886,11 @@ module garut_ecc_tb;
       "config": watchdog_cycles = 10000;
       "framing": watchdog_cycles = 12000;
       "outer_fail": watchdog_cycles = 12000;
-      "scan_shift": watchdog_cycles = 2000;
       default: watchdog_cycles = 0;
     endcase
     case (test)
-      "workload": run_workload();
+      "workload": run_load("workload", 1'b1);
+      "random_load": run_load("random_load", 1'b0);
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset();
       "both_resets": run_both_resets();
@@ -1857,7 +1901,6 @@ module garut_ecc_tb;
       "config": run_config();
       "framing": run_framing();
       "outer_fail": run_outer_fail();
-      "scan_shift": run_scan_shift();
       default: fail($sformatf("unknown test %s", test));
     endcase
     core_steps(8);

@@ -94,9 +94,10 @@ The test command, which CI runs:
     make ci
 
 It runs the model's tests, checks that the cases regenerate, runs `signoff --only
-lock,design,bench,mutants` at both levels, the partition through placement with its flow and
-floorplan checks and equivalence, `signoff --early` at both levels, and the 16- and 64-lane
-bench runs, and ends with a count of passed and failed steps.
+lock,design,bench,coverage,mutants` at both levels, the partition through placement with its flow and
+floorplan checks and equivalence, `signoff --early` at both levels, and the bench at 16, 32
+and 64 lanes with the workload's frame period at each, and ends with a count of passed and
+failed steps.
 
 The whole hand-off build, from a clean checkout, is
 
