@@ -189,8 +189,8 @@ layout-checks:
 
 # The documents generated from the layouts name the run that made them. A run of make signoff
 # from a clean checkout rebuilds those layouts exactly, so the documents must then match them.
-DOC_RUN_BUS_PLAN ?= built by the flow of commit 728f384 and signed off in run 11
-DOC_RUN_BUDGETS ?= the layouts of commit 728f384 and the sign-off runs of run 11
+DOC_RUN_BUS_PLAN ?= built and signed off in the release run (run 14)
+DOC_RUN_BUDGETS ?= the layouts and sign-off runs of the release run (run 14)
 .PHONY: doc-checks
 doc-checks:
 	@status=0; \
