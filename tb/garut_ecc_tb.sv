@@ -436,14 +436,27 @@ module garut_ecc_tb;
     return pattern;
   endfunction
 
+  // reference changes that a marginal frame's delivered rows must show: partition 2's second
+  // minimum of check 21 overwritten by the first at every edge, and local row 6 of partition 0
+  // staged with magnitude bit 1 set. Partition 0 is the copy that the partition's sign-off
+  // mutates.
+  typedef enum int {CHANGE_NONE, CHANGE_SECOND_MINIMUM, CHANGE_STAGING} change_t;
+
+  localparam int STALE_CHECK = 21;
+  localparam int STALE_PARTITION = 2;
+  localparam int STAGED_ROW = 6 * PARTITIONS;
+
   function automatic void reference_channel(input logic [ROW_BITS-1:0] raw [FRAME_ROWS], input logic [16:0] configuration,
-                                            output int channel [COLUMNS][CIRCULANT]);
+                                            input change_t change, output int channel [COLUMNS][CIRCULANT]);
     /* verilator no_inline_task */
     first_pass_t first;
     int magnitude;
     for (int row = 0; row < FRAME_ROWS; row++) begin
       first = first_pass(raw[row]);
       magnitude = int'(configuration[3 * first.outcome +: 3]);
+      if (change == CHANGE_STAGING && row == STAGED_ROW) begin
+        magnitude |= 2;
+      end
       for (int b = 0; b < 8; b++) begin
         channel[8 * (row % PARTITIONS) + b][row / PARTITIONS] = first.stage[b] ? -magnitude : magnitude;
       end
@@ -455,13 +468,13 @@ module garut_ecc_tb;
     /* verilator no_inline_task */
     int channel [COLUMNS][CIRCULANT];
     logic [7:0] decided [FRAME_ROWS];
-    reference_channel(raw, configuration, channel);
-    return outer_decode(channel, int'(configuration[16:15]), iterations, CIRCULANT, decided);
+    reference_channel(raw, configuration, CHANGE_NONE, channel);
+    return outer_decode(channel, int'(configuration[16:15]), iterations, CIRCULANT, -1, -1, decided);
   endfunction
 
   // expected egress beats and flag words of a frame, by the reference
   function automatic void reference_results(input logic [ROW_BITS-1:0] raw [FRAME_ROWS], input logic [16:0] configuration,
-                                            output logic [135:0] expected_rows [FRAME_ROWS],
+                                            input change_t change, output logic [135:0] expected_rows [FRAME_ROWS],
                                             output logic [31:0] expected_flags [FRAME_ROWS]);
     /* verilator no_inline_task */
     int channel [COLUMNS][CIRCULANT];
@@ -475,8 +488,9 @@ module garut_ecc_tb;
     bit failed;
     bit redecoded;
     logic [ROW_BITS-1:0] corrected;
-    reference_channel(raw, configuration, channel);
-    decoded = outer_decode(channel, int'(configuration[16:15]), 4, CIRCULANT, decided);
+    reference_channel(raw, configuration, change, channel);
+    decoded = outer_decode(channel, int'(configuration[16:15]), 4, CIRCULANT,
+                           change == CHANGE_SECOND_MINIMUM ? STALE_CHECK : -1, STALE_PARTITION, decided);
     for (int row = 0; row < FRAME_ROWS; row++) begin
       first = first_pass(raw[row]);
       stage = first.stage;
@@ -513,7 +527,7 @@ module garut_ecc_tb;
     for (int row = 0; row < FRAME_ROWS; row++) begin
       raw[row] = case_raw_row(frame, row);
     end
-    reference_results(raw, configs[frame][16:0], expected_rows, expected_flags);
+    reference_results(raw, configs[frame][16:0], CHANGE_NONE, expected_rows, expected_flags);
     for (int row = 0; row < FRAME_ROWS; row++) begin
       if (expected_rows[row] !== rows[frame * FRAME_ROWS + row] || expected_flags[row][23:0] !== flags[frame * FRAME_ROWS + row][23:0]) begin
         fail($sformatf("the reference gives row %0d of case frame %0d as tuser %h flags %h, the case as tuser %h flags %h",
@@ -532,7 +546,7 @@ module garut_ecc_tb;
     if (case_frames >= MAX_FRAMES || total_beats + FRAME_BEATS > MAX_BEATS) begin
       fail("no room for another derived frame");
     end
-    reference_results(raw, configuration, expected_rows, expected_flags);
+    reference_results(raw, configuration, CHANGE_NONE, expected_rows, expected_flags);
     redecoded = 0;
     kept = 0;
     for (int row = 0; row < FRAME_ROWS; row++) begin
@@ -560,39 +574,95 @@ module garut_ecc_tb;
     case_frames++;
   endtask
 
-  // a frame of the codeword with 0 to 3 errors a row and erased rows (4 errors that the first
-  // pass does not correct), as many as it takes to decode in exactly 4 iterations, or with
-  // decoding = 0 to fail in 4 and decode in 5. Erased rows go first to the listed rows, which
-  // take the split pattern.
-  task automatic marginal_frame(input logic [ROW_BITS-1:0] clean [FRAME_ROWS], input logic [16:0] configuration,
-                                input bit decoding, input int first_erased, input int chosen [$],
-                                output logic [ROW_BITS-1:0] raw [FRAME_ROWS]);
+  // reference changes that alter the frame's delivered rows, one bit for each
+  function automatic logic [CHANGE_STAGING:1] shown_changes(input logic [ROW_BITS-1:0] raw [FRAME_ROWS],
+                                                            input logic [16:0] configuration);
+    logic [135:0] expected_rows [FRAME_ROWS];
+    logic [135:0] changed_rows [FRAME_ROWS];
+    logic [31:0] unused_flags [FRAME_ROWS];
+    logic [CHANGE_STAGING:1] shown;
+    reference_results(raw, configuration, CHANGE_NONE, expected_rows, unused_flags);
+    shown = '0;
+    for (int change = CHANGE_SECOND_MINIMUM; change <= CHANGE_STAGING; change++) begin
+      reference_results(raw, configuration, change_t'(change), changed_rows, unused_flags);
+      for (int row = 0; row < FRAME_ROWS; row++) begin
+        shown[change] |= changed_rows[row] != expected_rows[row];
+      end
+    end
+    return shown;
+  endfunction
+
+  // the codeword with 0 to 3 errors a row and erased rows (4 errors that the first pass does
+  // not correct). Erased rows go first to the listed rows, which take the split pattern.
+  task automatic erased_frame(input logic [ROW_BITS-1:0] clean [FRAME_ROWS], input int erased, input int chosen [$],
+                              output logic [ROW_BITS-1:0] raw [FRAME_ROWS]);
     int erased_rows [$];
     int row;
-    for (int erased = first_erased; erased < 64; erased++) begin
+    for (int r = 0; r < FRAME_ROWS; r++) begin
+      raw[r] = clean[r] ^ errors_within(random_below(4), 0, ROW_BITS);
+    end
+    erased_rows = chosen;
+    while (erased_rows.size() < erased) begin
+      row = random_below(FRAME_ROWS);
+      if (!(row inside {erased_rows})) begin
+        erased_rows.push_back(row);
+      end
+    end
+    foreach (erased_rows[e]) begin
+      raw[erased_rows[e]] = clean[erased_rows[e]] ^ (e < chosen.size() ? split_errors_failed() : errors_with_outcome(4, OUTCOME_FAILED));
+    end
+  endtask
+
+  // a frame that fails in 4 iterations and would decode in 5
+  task automatic failing_frame(input logic [ROW_BITS-1:0] clean [FRAME_ROWS], input logic [16:0] configuration,
+                               output logic [ROW_BITS-1:0] raw [FRAME_ROWS]);
+    int none [$];
+    for (int erased = 8; erased < 64; erased++) begin
       repeat (6) begin
-        for (int r = 0; r < FRAME_ROWS; r++) begin
-          raw[r] = clean[r] ^ errors_within(random_below(4), 0, ROW_BITS);
-        end
-        erased_rows = chosen;
-        while (erased_rows.size() < erased) begin
-          row = random_below(FRAME_ROWS);
-          if (!(row inside {erased_rows})) begin
-            erased_rows.push_back(row);
-          end
-        end
-        foreach (erased_rows[e]) begin
-          raw[erased_rows[e]] = clean[erased_rows[e]] ^ (e < chosen.size() ? split_errors_failed() : errors_with_outcome(4, OUTCOME_FAILED));
-        end
-        if (decoding ? reference_decodes(raw, configuration, 4) && !reference_decodes(raw, configuration, 3)
-                     : !reference_decodes(raw, configuration, 4) && reference_decodes(raw, configuration, 5)) begin
-          $display("derived frame with %0d erased rows: %s in 4 iterations, %s in %0d", erased,
-                   decoding ? "decodes" : "fails", decoding ? "fails" : "decodes", decoding ? 3 : 5);
+        erased_frame(clean, erased, none, raw);
+        if (!reference_decodes(raw, configuration, 4) && reference_decodes(raw, configuration, 5)) begin
+          $display("derived frame with %0d erased rows: fails in 4 iterations, decodes in 5", erased);
           return;
         end
       end
     end
-    fail("no marginal frame found");
+    fail("no frame found that fails in 4 iterations and decodes in 5");
+  endtask
+
+  localparam int MARGINAL_CANDIDATES = 400;
+
+  // a frame that decodes in exactly 4 iterations and shows every reference change. A candidate
+  // has one erased row more than the last if that decoded in 3, one fewer if it failed in 4.
+  task automatic marginal_frame(input logic [ROW_BITS-1:0] clean [FRAME_ROWS], input logic [16:0] configuration,
+                                input int chosen [$], output logic [ROW_BITS-1:0] raw [FRAME_ROWS]);
+    int erased;
+    int exact;
+    int shown_count [CHANGE_STAGING:1];
+    logic [CHANGE_STAGING:1] shown;
+    erased = chosen.size();
+    exact = 0;
+    shown_count = '{0, 0};
+    for (int candidate = 0; candidate < MARGINAL_CANDIDATES; candidate++) begin
+      erased_frame(clean, erased, chosen, raw);
+      if (reference_decodes(raw, configuration, 3)) begin
+        erased++;
+      end else if (!reference_decodes(raw, configuration, 4)) begin
+        erased = erased > chosen.size() ? erased - 1 : erased;
+      end else begin
+        shown = shown_changes(raw, configuration);
+        if (shown == '1) begin
+          $display("derived frame with %0d erased rows: decodes in 4 iterations, fails in 3, shows both reference changes, candidate %0d",
+                   erased, candidate + 1);
+          return;
+        end
+        exact++;
+        for (int change = CHANGE_SECOND_MINIMUM; change <= CHANGE_STAGING; change++) begin
+          shown_count[change] += int'(shown[change]);
+        end
+      end
+    end
+    fail($sformatf("no marginal frame shows both reference changes: of %0d that decode in 4, %0d show the second minimum, %0d the staging",
+                   exact, shown_count[CHANGE_SECOND_MINIMUM], shown_count[CHANGE_STAGING]));
   endtask
 
   // rows of every first-pass and re-decode kind on the codeword: errors within one group of
@@ -647,10 +717,9 @@ module garut_ecc_tb;
   // in four and would decode in five. The marginal frames erase local row 6 of every
   // partition, whose channel value passes the first staging register, and one row for each of
   // layers 1 to 3 whose bit 0 is then the only erased edge of check 21 in partition 2, so
-  // that partition's second minimum reaches that bit.
+  // that partition's second minimum reaches that bit. Other erased rows can undo this, and
+  // the search then rejects the frame.
   typedef enum int {DERIVE_NONE, DERIVE_ROW_CODE, DERIVE_MARGINAL, DERIVE_FAILING} derive_t;
-
-  localparam int unsigned DERIVE_SEED [4] = '{0, 1001, 1005, 1003};
 
   derive_t derive_kind;
 
@@ -660,10 +729,11 @@ module garut_ecc_tb;
     logic [16:0] configuration;
     int chosen [$];
     int frames;
+    chosen = '{24, 25, 26, 27, 150, 214, 22};
     derive_kind = DERIVE_NONE;
     forever begin
       wait (derive_kind != DERIVE_NONE);
-      seed_sequence(DERIVE_SEED[derive_kind]);
+      seed_sequence(32'd1000 + 32'(derive_kind));
       check_reference(1);
       case_codeword(1, clean);
       frames = derive_kind == DERIVE_FAILING ? 1 : 2;
@@ -675,12 +745,10 @@ module garut_ecc_tb;
         endcase
         if (derive_kind == DERIVE_ROW_CODE) begin
           row_code_frame(clean, configuration, f == 0 ? 3 : 2, f == 0 ? 2 : 10, raw);
+        end else if (derive_kind == DERIVE_MARGINAL) begin
+          marginal_frame(clean, configuration, chosen, raw);
         end else begin
-          chosen.delete();
-          if (derive_kind == DERIVE_MARGINAL) begin
-            chosen = '{24, 25, 26, 27, 150, 214, 22};
-          end
-          marginal_frame(clean, configuration, derive_kind == DERIVE_MARGINAL, derive_kind == DERIVE_MARGINAL ? 4 : 8, chosen, raw);
+          failing_frame(clean, configuration, raw);
         end
         append_frame(raw, configuration);
       end

@@ -365,8 +365,9 @@ package garut_tb_pkg;
     return (state.sign ^ edge_sign) ? -magnitude : magnitude;
   endfunction
 
-  // merged state of one check of a layer from the values of its 32 edges
-  function automatic check_state_t merge_check(input int value [COLUMNS]);
+  // merged state of one check of a layer from the values of its 32 edges. In the stale
+  // partition every edge, smaller or not, moves the first minimum into the second.
+  function automatic check_state_t merge_check(input int value [COLUMNS], input int stale);
     /* verilator no_inline_task */
     check_state_t partial;
     check_state_t merged;
@@ -380,6 +381,8 @@ package garut_tb_pkg;
           partial.min2 = partial.min1;
           partial.min1 = magnitude;
           partial.index = 8 * p + b;
+        end else if (p == stale) begin
+          partial.min2 = partial.min1;
         end else if (magnitude < partial.min2) begin
           partial.min2 = magnitude;
         end
@@ -403,8 +406,10 @@ package garut_tb_pkg;
 
   // decided stage symbols of the 256 rows; the outer decode succeeded when it returns 1.
   // checks is always CIRCULANT, an argument so that the simulator keeps the loop rolled.
+  // stale_partition's state of stale_check is merged as merge_check describes, -1 for none.
   function automatic bit outer_decode(input int channel [COLUMNS][CIRCULANT], input int offset, input int iterations,
-                                      input int checks, output logic [7:0] decided [256]);
+                                      input int checks, input int stale_check, input int stale_partition,
+                                      output logic [7:0] decided [256]);
     /* verilator no_inline_task */
     int posterior [COLUMNS][CIRCULANT];
     check_state_t state [LAYERS][CIRCULANT];
@@ -424,7 +429,7 @@ package garut_tb_pkg;
             value[column] = saturate(posterior[column][position] - old_message);
             signs[layer][column][check] = value[column] < 0;
           end
-          merged = merge_check(value);
+          merged = merge_check(value, check == stale_check ? stale_partition : -1);
           state[layer][check] = merged;
           for (int column = 0; column < COLUMNS; column++) begin
             position = (check + layer * column) % CIRCULANT;
@@ -439,7 +444,7 @@ package garut_tb_pkg;
         for (int column = 0; column < COLUMNS; column++) begin
           value[column] = posterior[column][(check + layer * column) % CIRCULANT];
         end
-        merged = merge_check(value);
+        merged = merge_check(value, -1);
         failed |= merged.sign != 0;
       end
     end
