@@ -121,8 +121,18 @@ figures there are not final. Overflow and DRC are empty until a run routes.
      - top: 3 gcell edges, 1 track each over the adjusted capacity
      - 0
      - top 30,505 cells placed, IR 2.19%
+   * - 12
+     - 2712df9
+     - both
+     - bench: workload at one row in eight decoded again, 32 rows a frame, 977 cycles
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: 01_rtl_bench.rst, 02_mutants_front_end.rst, 03_mutants.rst, 04_lane_place.rst,
 05_top_place.rst, 06_lanes.rst, 07_lane_route.rst, 08_lane_signoff.rst, garut_ecc_signoff.rst
 (run 09), 10_own_checks.rst (the own checks on the layouts of runs 08 and 09) and
-11_final_signoff.rst with 11_signoff_verdicts.txt. Where two levels share a row, the partition's figure comes first.
+11_final_signoff.rst with 11_signoff_verdicts.txt, 12_redecode_load.rst. Where two levels share a row, the partition's figure comes first.
