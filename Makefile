@@ -177,6 +177,7 @@ picture-lane: doc/images/$(LANE).png
 LANE_SIGNOFF_OUT = build/signoff/$(LANE)
 
 signoff-lane: $(LANE_RESULTS)/6_final.gds
+	mkdir -p $(dir $(LANE_SIGNOFF_OUT))
 	signoff run $(LANE_SIGNOFF) -j $(NUM_CORES) --out $(LANE_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(LANE_SIGNOFF_OUT).log 2>&1; \
 		status=$$?; tail -3 $(LANE_SIGNOFF_OUT).log; exit $$status
 

@@ -171,6 +171,7 @@ check-flow-top: $(TOP_RESULTS)/3_place.odb
 TOP_SIGNOFF_OUT = build/signoff/$(TOP)
 SIGNOFF_ONLY ?=
 signoff-top:
+	mkdir -p $(dir $(TOP_SIGNOFF_OUT))
 	signoff run $(TOP_SIGNOFF) -j 8 --out $(TOP_SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 		-D lane_views=$(TOP_VIEWS) $(SIGNOFF_ARGS) > $(TOP_SIGNOFF_OUT).log 2>&1; status=$$?; tail -3 $(TOP_SIGNOFF_OUT).log; exit $$status
 
