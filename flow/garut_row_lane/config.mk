@@ -4,11 +4,9 @@ export DESIGN_NICKNAME = garut_row_lane
 
 # constraints; the netlist comes from synthesis as 1_2_yosys.v
 export SDC_FILE = $(GARUT_ROOT)/constraints/garut_row_lane.func.sdc
-# Functional mode as sign-off reads it, scan_en held at 0. Left free, its 650 ps input budget
-# had repair build a tree of 1,410 cells to the scan flops and clock gates, which the shift
-# mode times against 10 ns. The shift paths keep their hold repair, because the scan flops'
-# SI checks do not depend on SE.
-export SIGNOFF_MODE = func
+# scan_en stays free until the clock tree, so that repair buffers its net to every scan flop
+# and clock gate; post_cts.tcl then holds it at 0. Held from the floorplan on, the net was left
+# unrepaired and 19 SE pins reached 349 ps of slew against the limit of 320.
 
 # libraries
 # flops, taps and clock buffers take RVT, the first flavour named
