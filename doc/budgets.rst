@@ -85,60 +85,60 @@ outside, pin by pin:
 ========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
 Group     Setup inside  Setup outside  Setup flat  Setup flat less sum  Hold inside  Hold outside  Hold flat  Hold flat less sum
 ========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
-row_in    +72.8         +57.0          +185.5      +8.7 to +41.1        +19.6        +14.7         +54.3      +11.2 to +24.6
-row_read  +84.5         +454.5         +576.0      +17.2 to +37.0       +28.1        +13.8         +57.1      +13.3 to +17.8
-row_out   +123.9        -8.1           +146.8      -14.0 to +12.3       +28.6        +26.7         +52.4      -7.2 to +1.2
-report    +93.5         +23.5          +168.6      -8.4 to +14.9        +25.0        +33.5         +61.4      -8.5 to -0.1
-partial   +121.7        +65.9          +207.2      -33.7 to +11.8       +20.3        +24.1         +48.9      -7.9 to +1.2
-merged    +95.9         +5.0           +165.4      +18.5 to +52.9       +17.8        +18.3         +52.2      +6.1 to +23.7
-sched     +91.3         +111.3         +262.0      +21.4 to +37.8       +20.6        +30.4         +68.5      +11.7 to +20.4
-status    +130.9        +288.5         +421.5      -8.1 to +11.0        +27.3        +38.5         +62.5      -7.0 to -0.5
-cfg       +90.5         +31.5          +175.6      +16.5 to +36.1       +21.7        +28.4         +68.4      +13.7 to +22.2
-rst_n     +82.7         +126.1         +236.4      +26.0 to +27.6       +37.5        +85.9         +141.0     +17.6 to +22.8
-lane_id   +98.6         none           none        none                 +30.2        none          none       none
+row_in    +113.3        +32.8          +174.6      +10.1 to +38.4       +9.6         +26.0         +52.4      +10.0 to +22.1
+row_read  +89.0         +434.8         +580.0      +15.5 to +30.6       +15.1        +26.3         +59.4      +12.4 to +15.5
+row_out   +106.9        +14.1          +146.4      -18.1 to +9.2        +38.7        +15.3         +56.6      -7.1 to +0.0
+report    +62.4         +30.1          +157.1      -6.9 to +13.9        +42.9        +9.1          +65.5      -17.7 to +0.0
+partial   +93.5         +28.5          +174.6      -10.7 to +13.1       +38.1        +9.9          +55.1      -17.8 to +2.1
+merged    +92.8         +2.3           +163.5      +14.0 to +50.8       +5.5         +23.7         +49.8      +4.4 to +24.0
+sched     +133.4        +156.4         +348.8      +15.7 to +33.4       +4.5         +45.4         +72.9      +9.9 to +17.6
+status    +85.3         +284.7         +382.4      -7.9 to +12.7        +40.5        +24.0         +65.6      -7.4 to +0.3
+cfg       +110.8        +60.2          +196.8      +13.2 to +35.0       +10.8        +43.1         +71.4      +12.3 to +21.7
+rst_n     +135.6        +121.8         +279.6      +21.1 to +25.8       +11.3        +94.6         +124.0     +17.8 to +21.7
+lane_id   +112.9        none           none        none                 +13.9        none          none       none
 scan_en   none          none           none        none                 none         none          none       none
-scan_in   +91.4         -15.1          +133.6      +2.6 to +69.0        +20.8        +22.8         +69.5      +4.8 to +25.8
-scan_out  +80.2         +74.5          +173.6      -18.3 to +15.4       +46.3        +24.0         +70.6      -15.4 to +0.8
+scan_in   +96.7         -41.2          +95.8       -21.1 to +62.1       +6.0         +31.2         +43.7      -10.7 to +13.9
+scan_out  +65.3         +113.5         +195.6      -13.8 to +15.2       +50.9        +16.6         +83.4      -11.8 to +1.2
 ========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
 
 Reference pin of each corner, and its clock arrival late / early in each partition of the flat
 design:
 
-======  =============================================  =============  =============  =============  =============
-Corner  Reference pin                                  u_lane0        u_lane1        u_lane2        u_lane3
-======  =============================================  =============  =============  =============  =============
-SS      u_minsum_slice.accumulator[132]$_DFFE_PP_/CLK  461.8 / 384.8  462.6 / 385.4  456.9 / 381.7  458.6 / 383.1
-FF      u_row_buffer.first_buffer$_DFFE_PP_/CLK        259.5 / 218.6  260.5 / 219.5  259.2 / 218.7  260.9 / 220.2
-======  =============================================  =============  =============  =============  =============
+======  ==================================================  =============  =============  =============  =============
+Corner  Reference pin                                       u_lane0        u_lane1        u_lane2        u_lane3
+======  ==================================================  =============  =============  =============  =============
+SS      u_row_decoder.u_locator_t4.length[0]$_DFFE_PP_/CLK  460.6 / 388.5  457.0 / 385.4  460.6 / 388.5  467.7 / 394.4
+FF      u_row_decoder.u_chien.flag[10]$_DFFE_PP_/CLK        243.4 / 207.5  248.9 / 212.4  243.5 / 207.6  253.1 / 215.9
+======  ==================================================  =============  =============  =============  =============
 
 .. end of the tables written by scripts/budgets.py
 
 Findings
 ========
 
-Every flat figure is positive. Two figures of the split are not: the top's side of the row_out
-budget misses by 8.1 ps at SS, and scan_in's top side by 15.1 ps, both with more than 130 ps of
-flat slack.
+Every figure of the tables is positive but the outside setup slack of scan_in, and every flat
+figure is positive.
 
-The top's side is the tighter one for the wide buses. Of its 650 ps, row_out leaves -8.1 ps at
-SS, the merged broadcast +5.0 ps, report +23.5 ps and row_in +57.0 ps, while the partition keeps
-73 to 131 ps of setup slack on every group. The flat slack of these buses is +146 ps or more, so
-the cycle has margin, most of it in the partition's share. About 40 ps moved from the partition
-to the top, 690 ps to the top and 310 ps kept inside, would even out the two sides of these
-buses and bring row_out's top side above 0.
+The top's side is the tighter one for the wide buses. Of its 650 ps, the merged broadcast
+leaves 2.3 ps at SS (u_lane0/merged_data[81]), the row_out bus 14.1 ps (u_lane0/row_out_valid)
+and row_in 32.8 ps, while the partition keeps 89 to 136 ps of setup slack on every input group.
+The flat slack of these buses is +146 ps or more, so the cycle has margin, most of it in the
+partition's share. About 40 ps moved from the partition to the top, 690 ps to the top and 310
+ps kept inside, would even out the two sides of these buses.
 
-Inside hold at FF is +17.8 ps or more on every group, the least on the merged broadcast, where
-the input delay of 0 ps leaves only the partition's own hold buffers. The flat hold of the same
-group is +52.2 ps, because the top's path adds its own delay in front of the pin.
+Inside hold at FF is thin on the broadcast inputs, +4.5 ps on sched_enable and +5.5 ps on
+merged_data[130], where the input delay of 0 ps leaves only the partition's own hold buffers.
+The flat hold of the same groups is +72.9 and +49.8 ps, because the top's path adds its own
+delay in front of the pin.
 
-For the input groups but scan_in the flat slack exceeds inside plus outside by 9 to 53 ps. The
+For the input groups but scan_in the flat slack exceeds inside plus outside by 4 to 51 ps. The
 partition's check starts an input at the late arrival of its reference register and captures it
 at the early arrival of the capturing flop, and gets no credit for the clock path that the two
 share, whereas the flat analysis takes back the pessimism of a common clock path. For the
 output groups the partition's check does get that credit, between the launching flop and the
-reference register, and the sum falls within 34 ps of the flat slack on either side.
+reference register, and the sum falls within 18 ps of the flat slack on either side.
 
-scan_in reads -15.1 ps outside and +133.6 ps flat at SS. The scan chains are timed here in
+scan_in reads -41.2 ps outside and +95.8 ps flat at SS. The scan chains are timed here in
 functional mode, where u_lane0's scan_in comes from the top's scan_in port, whose input delay
 of 500 ps leaves the top only 150 ps of the partition's 650 ps, and the scan_in of u_lane1 to
 u_lane3 comes from the previous partition's scan_out, so that its arrival includes that
@@ -151,18 +151,24 @@ partial_valid and partial_group of u_lane1 to u_lane3, have no load at the top a
 the inside figures only.
 
 The reference register is chosen by at_mean_arrival, which the SDC takes from the sign-off, and
-the layout tool reading the same SDC can pick another register than the sign-off does. The
-inside figures then shift by the difference of the two registers' arrivals, a few ps. The
-outside figures count from the same register as the inside ones, so inside plus outside does
-not depend on the choice.
+the layout tool reading the same SDC picks another register than the sign-off does. At FF its
+reference (u_row_decoder.u_chien.flag[10]) arrives 5.4 ps before the sign-off's
+(u_minsum_slice.old_state[567]) at its early arrival, and at SS 2.0 ps before at its late
+arrival. The inside figures shift by that much, so the inside hold of sched_enable reads +4.5
+ps here and +9.8 ps in the partition's sign-off run. The outside figures count from the same
+register, so inside plus outside does not depend on the choice.
 
 The layout tool and the sign-off's timer (OpenSTA) read an output delay with a reference pin
 differently. The layout tool takes the reference register's early arrival for a setup check and
 its late arrival for a hold check, as for a capturing flop, with credit for the clock path it
 shares with the launching flop. OpenSTA takes the late arrival for setup and the early one for
 hold, with no such credit. Its output figures are therefore better by about the spread between
-the reference register's early and late arrival, 77 ps at SS in the table above. Input delays
-are read alike by both, and their figures differ only by the choice of reference register.
+the reference register's early and late arrival, which is 43 ps at SS. report_index[5] has
++62.4 ps of setup slack at SS here and +99.6 ps in OpenSTA, and +149.9 ps against +184.4 ps of
+hold slack at SS. This is why the partition's sign-off run reads its worst setup slack, +66.5
+ps, on an inner path and not on this port. Input delays are read alike by both, and their
+figures differ only by the choice of reference register. With OpenSTA's reading the output
+groups would sum to more than their flat slack.
 
 Making the tables
 =================

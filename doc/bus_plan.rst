@@ -137,39 +137,39 @@ Buses, with the worst setup and hold slack at the slow corner over every pin of 
 ========  ====================================================  ================  ================================================================================================================  =============================================  ===================  =============  =============
 Bus       Source to sink                                        Bits              Stations at the top (um)                                                                                          Layers                                         Buffers + inverters  Setup          Hold
 ========  ====================================================  ================  ================================================================================================================  =============================================  ===================  =============  =============
-row_in    u_ingress to u_lane0, u_lane2                         169               u_ingress at (45.7, 113.8)                                                                                        M2 5%, M3 23%, M4 5%, M5 54%, M7 12%           397 + 169            +419 ps        +42 ps
-row_in    u_ingress to u_lane1, u_lane3                         169               u_ingress at (60.4, 110.6)                                                                                        M2 24%, M4 32%, M5 11%, M6 19%, M7 10%         1172 + 169           +175 ps        +38 ps
-row_read  u_egress to u_lane0                                   8                 u_egress at (6.6, 148.8)                                                                                          M2 17%, M3 60%, M4 6%, M5 16%                  6 + 8                +617 ps        +63 ps
-row_read  u_egress to u_lane1                                   8                 u_egress at (192.0, 140.4)                                                                                        M2 14%, M3 47%, M4 22%, M5 18%                 7 + 8                +576 ps        +52 ps
-row_read  u_egress to u_lane2                                   8                 u_egress at (7.5, 108.4)                                                                                          M2 12%, M3 50%, M4 6%, M5 32%                  0 + 8                +610 ps        +46 ps
-row_read  u_egress to u_lane3                                   8                 u_egress at (192.0, 133.8)                                                                                        M3 29%, M4 5%, M5 57%, M7 5%                   8 + 8                +580 ps        +61 ps
-row_out   u_lane0 to u_egress                                   134               u_egress at (207.7, 117.9)                                                                                        M2 25%, M3 5%, M4 40%, M6 27%                  863 + 2              +147 ps        +353 ps
-row_out   u_lane1 to u_egress                                   134               u_egress at (207.7, 117.9)                                                                                        M2 7%, M3 25%, M4 17%, M5 50%                  7 + 0                +180 ps        +151 ps
-row_out   u_lane2 to u_egress                                   134               u_egress at (207.7, 117.9)                                                                                        M2 19%, M4 42%, M5 6%, M6 29%                  776 + 2              +170 ps        +295 ps
-row_out   u_lane3 to u_egress                                   134               u_egress at (207.7, 117.9)                                                                                        M3 9%, M5 80%                                  12 + 2               +180 ps        +124 ps
-report    u_lane0 to u_row_flags                                40 (11 unloaded)  u_row_flags at (103.0, 147.3)                                                                                     M2 15%, M3 13%, M4 50%, M5 15%, M6 7%          35 + 0               +371 ps        +158 ps
-report    u_lane1 to u_row_flags                                40 (11 unloaded)  u_row_flags at (109.3, 144.0)                                                                                     M2 19%, M4 54%, M6 21%                         153 + 1              +227 ps        +312 ps
-report    u_lane2 to u_row_flags                                40 (11 unloaded)  u_row_flags at (103.3, 131.6)                                                                                     M2 13%, M3 18%, M4 22%, M5 31%, M6 6%, M7 9%   37 + 0               +476 ps        +149 ps
-report    u_lane3 to u_row_flags                                40 (11 unloaded)  u_row_flags at (107.8, 136.2)                                                                                     M2 14%, M4 42%, M5 9%, M6 28%                  178 + 0              +169 ps        +339 ps
-partial   u_lane0 to u_merge                                    195               u_merge at (255.1, 132.7)                                                                                         M2 15%, M4 44%, M5 7%, M6 30%                  1121 + 9             +207 ps        +234 ps
-partial   u_lane1 to u_merge                                    195 (3 unloaded)  u_merge at (258.2, 137.8)                                                                                         M3 8%, M5 87%                                  16 + 0               +573 ps        +115 ps
-partial   u_lane2 to u_merge                                    195 (3 unloaded)  u_merge at (252.4, 111.8)                                                                                         M2 21%, M4 41%, M5 5%, M6 29%                  1210 + 0             +250 ps        +265 ps
-partial   u_lane3 to u_merge                                    195 (3 unloaded)  u_merge at (258.5, 114.1)                                                                                         M3 10%, M5 85%                                 10 + 0               +595 ps        +120 ps
-merged    u_merge to all partitions                             196               u_merge at (291.0, 123.0)                                                                                         M2 15%, M3 15%, M4 27%, M5 16%, M6 21%, M7 6%  1796 + 196           +165 ps        +45 ps
-sched     u_scheduler to all partitions                         9                 u_scheduler at (131.5, 134.1)                                                                                     M2 11%, M3 13%, M4 32%, M5 14%, M6 22%, M7 8%  72 + 9               +262 ps        +63 ps
-status    u_lane0 to u_ingress, u_scheduler                     3                 u_ingress at (131.6, 143.8); u_scheduler at (136.5, 136.6)                                                        M2 6%, M3 17%, M4 18%, M5 59%                  9 + 0                +604 ps        +164 ps
-status    u_lane1 to u_ingress, u_scheduler                     3                 u_ingress at (133.0, 137.3); u_scheduler at (148.0, 136.8)                                                        M2 11%, M4 58%, M6 22%                         13 + 0               +453 ps        +252 ps
-status    u_lane2 to u_ingress, u_scheduler                     3                 u_ingress at (131.8, 130.3); u_scheduler at (141.0, 132.2)                                                        M4 17%, M5 78%                                 10 + 0               +600 ps        +177 ps
-status    u_lane3 to u_ingress, u_scheduler                     3                 u_ingress at (141.1, 130.3); u_scheduler at (148.0, 135.0)                                                        M2 7%, M3 5%, M4 36%, M5 8%, M6 41%            15 + 0               +422 ps        +270 ps
-cfg       u_ingress to all partitions                           19                u_ingress at (51.1, 148.4)                                                                                        M2 10%, M3 12%, M4 26%, M5 11%, M6 34%, M7 7%  189 + 19             +176 ps        +62 ps
-scan      port to u_lane0                                       8                 none at the top                                                                                                   M4 10%, M6 80%                                 38 + 0               +134 ps        +92 ps
-scan      u_lane0 to u_lane1                                    8                 none at the top                                                                                                   M2 28%, M4 49%, M6 19%                         44 + 0               +245 ps        +375 ps
-scan      port to all partitions                                1                 none at the top                                                                                                   M2 21%, M3 42%, M4 24%, M5 5%, M6 7%           539 + 0              unconstrained  unconstrained
-scan      u_lane1 to u_lane2                                    8                 none at the top                                                                                                   M2 15%, M3 6%, M4 45%, M5 13%, M6 18%          56 + 0               +174 ps        +455 ps
-scan      u_lane2 to u_lane3                                    8                 none at the top                                                                                                   M2 25%, M4 33%, M6 35%                         56 + 0               +201 ps        +438 ps
-scan      u_lane3 to u_egress, u_ingress, u_merge, u_row_flags  8                 u_egress at (218.0, 133.2); u_ingress at (61.1, 110.3); u_merge at (255.7, 116.2); u_row_flags at (109.5, 140.8)  M2 21%, M4 44%, M5 12%, M6 18%                 28 + 0               +275 ps        +167 ps
-reset     u_core_reset to all partitions                        1                 u_core_reset at (96.4, 140.3)                                                                                     M2 9%, M3 12%, M4 41%, M5 8%, M6 24%, M7 5%    39 + 3               +160 ps        +53 ps
-pass      pass_in to pass_out                                   264               stage 1 at (181.3, 142.4); stage 2 at (181.5, 113.3)                                                              M3 14%, M5 14%, M7 70%                         1393 + 528           +157 ps        +41 ps
+row_in    u_ingress to u_lane0, u_lane2                         169               u_ingress at (45.9, 113.3)                                                                                        M3 28%, M4 6%, M5 50%, M7 11%                  403 + 169            +448 ps        +44 ps
+row_in    u_ingress to u_lane1, u_lane3                         169               u_ingress at (60.5, 110.6)                                                                                        M2 23%, M4 31%, M5 12%, M6 19%, M7 10%         1188 + 169           +175 ps        +39 ps
+row_read  u_egress to u_lane0                                   8                 u_egress at (6.4, 148.8)                                                                                          M2 18%, M3 54%, M4 7%, M5 22%                  4 + 8                +619 ps        +62 ps
+row_read  u_egress to u_lane1                                   8                 u_egress at (192.1, 140.3)                                                                                        M2 15%, M3 35%, M4 17%, M5 32%                 4 + 8                +580 ps        +51 ps
+row_read  u_egress to u_lane2                                   8                 u_egress at (7.1, 106.9)                                                                                          M2 18%, M3 61%, M5 16%                         0 + 8                +619 ps        +49 ps
+row_read  u_egress to u_lane3                                   8                 u_egress at (191.6, 133.9)                                                                                        M2 5%, M3 38%, M5 48%, M7 8%                   6 + 8                +598 ps        +57 ps
+row_out   u_lane0 to u_egress                                   134               u_egress at (206.9, 118.1)                                                                                        M2 26%, M4 40%, M6 26%                         884 + 2              +146 ps        +391 ps
+row_out   u_lane1 to u_egress                                   134               u_egress at (206.9, 118.1)                                                                                        M2 8%, M3 21%, M4 16%, M5 56%                  8 + 0                +156 ps        +135 ps
+row_out   u_lane2 to u_egress                                   134               u_egress at (206.9, 118.1)                                                                                        M2 20%, M4 39%, M5 5%, M6 30%                  832 + 2              +163 ps        +305 ps
+row_out   u_lane3 to u_egress                                   134               u_egress at (206.9, 118.1)                                                                                        M3 15%, M5 75%                                 21 + 2               +183 ps        +117 ps
+report    u_lane0 to u_row_flags                                40 (11 unloaded)  u_row_flags at (104.4, 147.3)                                                                                     M2 13%, M3 14%, M4 52%, M5 16%                 35 + 0               +383 ps        +148 ps
+report    u_lane1 to u_row_flags                                40 (11 unloaded)  u_row_flags at (111.1, 144.3)                                                                                     M2 22%, M4 48%, M6 25%                         162 + 1              +244 ps        +330 ps
+report    u_lane2 to u_row_flags                                40 (11 unloaded)  u_row_flags at (105.1, 132.4)                                                                                     M2 9%, M3 21%, M4 23%, M5 40%, M6 7%           41 + 0               +427 ps        +183 ps
+report    u_lane3 to u_row_flags                                40 (11 unloaded)  u_row_flags at (109.2, 136.2)                                                                                     M2 13%, M3 5%, M4 44%, M5 9%, M6 28%           183 + 0              +157 ps        +370 ps
+partial   u_lane0 to u_merge                                    195               u_merge at (254.2, 132.4)                                                                                         M2 16%, M4 46%, M5 7%, M6 27%                  1102 + 9             +175 ps        +238 ps
+partial   u_lane1 to u_merge                                    195 (3 unloaded)  u_merge at (258.3, 137.6)                                                                                         M3 8%, M5 86%                                  20 + 0               +584 ps        +138 ps
+partial   u_lane2 to u_merge                                    195 (3 unloaded)  u_merge at (252.3, 111.8)                                                                                         M2 24%, M4 40%, M5 6%, M6 26%                  1242 + 0             +239 ps        +285 ps
+partial   u_lane3 to u_merge                                    195 (3 unloaded)  u_merge at (258.5, 114.1)                                                                                         M3 9%, M5 85%                                  19 + 0               +587 ps        +128 ps
+merged    u_merge to all partitions                             196               u_merge at (291.0, 123.0)                                                                                         M2 15%, M3 14%, M4 26%, M5 17%, M6 22%, M7 6%  1826 + 196           +164 ps        +40 ps
+sched     u_scheduler to all partitions                         9                 u_scheduler at (150.1, 133.8)                                                                                     M2 10%, M3 12%, M4 33%, M5 14%, M6 22%, M7 9%  69 + 9               +349 ps        +54 ps
+status    u_lane0 to u_ingress, u_scheduler                     3                 u_ingress at (131.5, 143.2); u_scheduler at (147.7, 136.2)                                                        M2 14%, M3 12%, M4 30%, M5 43%                 7 + 0                +601 ps        +171 ps
+status    u_lane1 to u_ingress, u_scheduler                     3                 u_ingress at (133.1, 137.8); u_scheduler at (156.8, 136.3)                                                        M2 10%, M3 6%, M4 64%, M6 16%                  15 + 0               +390 ps        +243 ps
+status    u_lane2 to u_ingress, u_scheduler                     3                 u_ingress at (132.6, 130.0); u_scheduler at (153.0, 132.0)                                                        M3 45%, M4 32%, M7 18%                         8 + 0                +598 ps        +176 ps
+status    u_lane3 to u_ingress, u_scheduler                     3                 u_ingress at (144.1, 130.3); u_scheduler at (157.3, 134.3)                                                        M2 7%, M3 6%, M4 47%, M5 6%, M6 30%            15 + 0               +382 ps        +278 ps
+cfg       u_ingress to all partitions                           19                u_ingress at (50.6, 148.1)                                                                                        M2 9%, M3 10%, M4 28%, M5 12%, M6 34%, M7 7%   170 + 19             +197 ps        +50 ps
+scan      port to u_lane0                                       8                 none at the top                                                                                                   M4 10%, M6 76%, M7 7%                          25 + 0               +96 ps         +117 ps
+scan      u_lane0 to u_lane1                                    8                 none at the top                                                                                                   M2 19%, M4 52%, M6 25%                         49 + 0               +196 ps        +420 ps
+scan      port to all partitions                                1                 none at the top                                                                                                   M2 20%, M3 43%, M4 24%, M6 8%                  549 + 0              unconstrained  unconstrained
+scan      u_lane1 to u_lane2                                    8                 none at the top                                                                                                   M2 13%, M3 8%, M4 49%, M5 11%, M6 17%          51 + 0               +210 ps        +446 ps
+scan      u_lane2 to u_lane3                                    8                 none at the top                                                                                                   M2 37%, M4 38%, M6 17%                         53 + 0               +230 ps        +430 ps
+scan      u_lane3 to u_egress, u_ingress, u_merge, u_row_flags  8                 u_egress at (223.6, 131.1); u_ingress at (60.7, 112.7); u_merge at (255.2, 116.8); u_row_flags at (108.6, 144.3)  M2 16%, M4 46%, M5 14%, M6 19%                 28 + 0               +316 ps        +174 ps
+reset     u_core_reset to all partitions                        1                 u_core_reset at (82.2, 141.1)                                                                                     M2 18%, M3 17%, M4 37%, M5 9%, M6 19%          35 + 3               +127 ps        +64 ps
+pass      pass_in to pass_out                                   264               stage 1 at (181.3, 142.4); stage 2 at (181.2, 113.0)                                                              M3 14%, M5 13%, M7 71%                         1366 + 528           +144 ps        +39 ps
 ========  ====================================================  ================  ================================================================================================================  =============================================  ===================  =============  =============
 
 Wires of each bus at the cuts:
@@ -178,25 +178,25 @@ Wires of each bus at the cuts:
 Bus       Source to sink                                        west loop pins  centre  east loop pins  north channel  south channel
 ========  ====================================================  ==============  ======  ==============  =============  =============
 row_in    u_ingress to u_lane0, u_lane2                         0               0       0               0              0
-row_in    u_ingress to u_lane1, u_lane3                         166             171     0               0              0
+row_in    u_ingress to u_lane1, u_lane3                         167             171     0               0              0
 row_read  u_egress to u_lane0                                   0               0       0               0              0
 row_read  u_egress to u_lane1                                   0               1       0               0              0
 row_read  u_egress to u_lane2                                   0               0       0               0              0
 row_read  u_egress to u_lane3                                   0               0       0               0              0
-row_out   u_lane0 to u_egress                                   132             134     0               0              0
+row_out   u_lane0 to u_egress                                   132             131     0               0              0
 row_out   u_lane1 to u_egress                                   0               0       0               0              0
-row_out   u_lane2 to u_egress                                   133             133     0               0              0
+row_out   u_lane2 to u_egress                                   133             134     0               0              0
 row_out   u_lane3 to u_egress                                   0               0       0               0              0
 report    u_lane0 to u_row_flags                                0               0       0               0              0
 report    u_lane1 to u_row_flags                                0               29      29              0              0
 report    u_lane2 to u_row_flags                                0               0       0               0              0
-report    u_lane3 to u_row_flags                                0               29      29              0              0
-partial   u_lane0 to u_merge                                    194             194     0               0              0
+report    u_lane3 to u_row_flags                                0               29      28              0              0
+partial   u_lane0 to u_merge                                    190             194     0               0              0
 partial   u_lane1 to u_merge                                    0               0       0               0              0
-partial   u_lane2 to u_merge                                    190             192     0               0              0
+partial   u_lane2 to u_merge                                    190             190     0               0              0
 partial   u_lane3 to u_merge                                    0               0       0               0              0
-merged    u_merge to all partitions                             1               198     200             0              0
-sched     u_scheduler to all partitions                         0               9       9               0              0
+merged    u_merge to all partitions                             0               197     200             0              0
+sched     u_scheduler to all partitions                         0               10      9               0              0
 status    u_lane0 to u_ingress, u_scheduler                     0               0       0               0              0
 status    u_lane1 to u_ingress, u_scheduler                     0               3       3               0              0
 status    u_lane2 to u_ingress, u_scheduler                     0               0       0               0              0
@@ -207,10 +207,10 @@ scan      u_lane0 to u_lane1                                    0               
 scan      port to all partitions                                4               3       4               0              0
 scan      u_lane1 to u_lane2                                    0               8       8               0              0
 scan      u_lane2 to u_lane3                                    0               8       8               0              0
-scan      u_lane3 to u_egress, u_ingress, u_merge, u_row_flags  1               2       8               0              0
+scan      u_lane3 to u_egress, u_ingress, u_merge, u_row_flags  1               3       8               0              0
 reset     u_core_reset to all partitions                        5               3       1               0              0
-pass      pass_in to pass_out                                   0               12      0               264            264
-other     clock, tie-offs, unit to unit                         85              51      347             0              0
+pass      pass_in to pass_out                                   0               14      0               264            264
+other     clock, tie-offs, unit to unit                         86              52      355             0              0
 ========  ====================================================  ==============  ======  ==============  =============  =============
 
 Tracks at the cuts, with 70% of the free tracks counted usable:
@@ -218,9 +218,9 @@ Tracks at the cuts, with 70% of the free tracks counted usable:
 ==============  =============  =========  =============  ===========  ======  ====  =====================
 Cut             Position (um)  Layers     Wires on them  Free tracks  Usable  Used  Wires on other layers
 ==============  =============  =========  =============  ===========  ======  ====  =====================
-west loop pins  x = 88.6       M4 and M6  662            1785         1249    53%   M2 275
-centre          x = 181.4      M4 and M6  963            1784         1248    77%   M2 247
-east loop pins  x = 274.3      M4 and M6  558            1785         1249    45%   M2 118
+west loop pins  x = 88.6       M4 and M6  641            1785         1249    51%   M2 293
+centre          x = 181.4      M4 and M6  956            1784         1248    77%   M2 254
+east loop pins  x = 274.3      M4 and M6  562            1785         1249    45%   M2 121
 north channel   y = 203.6      M5 and M7  264            4803         3362    8%    none
 south channel   y = 51.8       M5 and M7  264            4803         3362    8%    none
 ==============  =============  =========  =============  ===========  ======  ====  =====================
@@ -230,43 +230,43 @@ south channel   y = 51.8       M5 and M7  264            4803         3362    8%
 Findings
 ========
 
-The figures above come from the final layouts of both levels, those that the full sign-off
-runs of the release run (run 14) judged, with flat timing of both levels.
+The figures above come from the final layouts of both levels, those that the sign-off runs of
+the release run (run 14) judged, with flat timing of both levels. They are the layouts of run
+11, which the release run built again byte for byte.
 
-Centre cut. 1,210 wires cross the centre cut, 963 of them on M4 and M6 (77% of the 1,248
-usable tracks) and 247 on M2. The specification's first estimate of about 1,000 wires was low
+Centre cut. 1,210 wires cross the centre cut, 956 of them on M4 and M6 (77% of the 1,248
+usable tracks) and 254 on M2. The specification's first estimate of about 1,000 wires was low
 by about a fifth. The 50.22 um spine holds the buses because the router takes M2 for about a
 fifth of them. A spine of 55.35 um (205 rows) gives about 120 more usable tracks on M4 and M6,
 and it is the first change to make if the buses must leave M2.
 
 Merge position. The merge input registers stand at x = 252 to 259 um and the broadcast
 registers at x = 291 um, east of the centre and beside the check-state memories. The partial
-buses of the west pair therefore run about 200 um to the merge, with 1,121 and 1,210 buffers,
-while those of the east pair have 16 and 10. The merged broadcast has 1,796 buffers for 196
-wires. Every loop bus keeps positive slack in the flat view (the least, +165 ps of setup and
-+45 ps of hold at the slow corner, is on the merged broadcast), so the loop keeps its six
+buses of the west pair therefore run about 200 um to the merge, with 1,102 and 1,242 buffers,
+while those of the east pair have 20 and 19. The merged broadcast has 1,826 buffers for 196
+wires. Every loop bus keeps positive slack in the flat view (the least, +164 ps of setup and
++40 ps of hold at the slow corner, is on the merged broadcast), so the loop keeps its six
 cycles with the spare station unused.
 
 Pass-through. Both stations stand at the centre of the spine (stage 1 at y = 142.4 um and
-stage 2 at y = 113.3 um). All 264 wires cross each channel cut on M5 and M7, against 3,362
-usable tracks, and M7 carries 70% of the bus's length. The bus has 1,393 buffers and 528
-inverters, with +157 ps of setup and +41 ps of hold slack at the slow corner. At the fast
-corner its outputs keep +8.1 ps of hold in the flat view. The design's least hold slack in
-that view, +2.8 ps in functional mode and +1.8 ps in shift mode, is on the top's own outputs
-m_axis_tuser[6] and s_axil_rdata[17]. Their output budget counts from the mean clock arrival,
-which in the flat view takes in the partitions' later registers too.
+stage 2 at y = 113.0 um). All 264 wires cross each channel cut on M5 and M7, against 3,362
+usable tracks, and M7 carries 71% of the bus's length. The bus has 1,366 buffers and 528
+inverters, with +144 ps of setup and +39 ps of hold slack at the slow corner. Its first
+stations hold the design's least hold slack at the fast corner, +10.3 ps in the flat view,
+because their clock arrives about 33 ps after the mean arrival from which the input budget
+counts.
 
-Clocks. In the flat view the port registers see the clock at a mean of 433.6 ps at the top
-and 443.5 to 449.2 ps in the four partitions, and the farthest, u_row_flags.queue[1][40], is
-27.8 ps from the common mean, within sign-off's 50 ps. The top's tree step puts a buffer in
-front of each partition's clock pin, so that the partition's port registers, 217.1 ps behind
-the pin at the slow corner, meet the top's registers beside them. The routed layout has them
-10 to 16 ps late.
+Clocks. In the flat view the port registers see the clock at a mean of 442.6 ps at the top
+and 452.1 ps in the partitions, 9.4 ps apart, and the farthest, u_ingress.row_east_index, is
+31.6 ps early against their common mean, within sign-off's 50 ps. The top's tree step puts a
+buffer in front of each partition's clock pin, so that the partition's port registers, 218.1 ps
+behind the pin at the slow corner, meet the top's registers beside them. At that step the
+estimate had them within 10 ps, and the routed layout has them 2 to 13 ps late.
 
 Scan. The chains cross the spine between the partitions, each hop with about 50 buffers and
-at least +174 ps of setup slack at the functional clock. The hop from u_lane3 into the top's
+at least +196 ps of setup slack at the functional clock. The hop from u_lane3 into the top's
 own segment reaches the first flop of each chain's segment, wherever the stitch order puts it,
-and keeps +275 ps, and scan_out leaves from a top register.
+and keeps +316 ps, and scan_out leaves from a top register.
 
 Making the tables
 =================
