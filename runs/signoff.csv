@@ -3,32 +3,32 @@ garut_ecc,bench_frame_cycles,977
 garut_ecc,bench_lanes,32
 garut_ecc,bench_pass_cycles,2
 garut_ecc,bench_redecoded_rows,32
-garut_ecc,cell_area_um2,4056.37
+garut_ecc,cell_area_um2,4010.68
 garut_ecc,core_area_um2,17336.2
 garut_ecc,die_area_um2,92686.8
 garut_ecc,excepted_endpoints,0
 garut_ecc,exceptions,2
 garut_ecc,frame_cycles_at_32_lanes,977
-garut_ecc,hold_slack_ns,0.005525
+garut_ecc,hold_slack_ns,0.010329
 garut_ecc,period_ns,1
-garut_ecc,power_mw,232.965
-garut_ecc,setup_slack_ns,0.094586
+garut_ecc,power_mw,232.537
+garut_ecc,setup_slack_ns,0.083076
 garut_ecc,synth_cells,13909
 garut_ecc,timed_endpoints,24052
-garut_ecc,wire_length_um,494485
+garut_ecc,wire_length_um,496131
 garut_row_lane,bench_frame_cycles,977
 garut_row_lane,bench_lanes,32
 garut_row_lane,bench_pass_cycles,2
 garut_row_lane,bench_redecoded_rows,32
-garut_row_lane,cell_area_um2,5468.59
+garut_row_lane,cell_area_um2,5450.69
 garut_row_lane,core_area_um2,17169.4
 garut_row_lane,die_area_um2,17761.9
 garut_row_lane,excepted_endpoints,0
 garut_row_lane,exceptions,2
-garut_row_lane,hold_slack_ns,0.011824
+garut_row_lane,hold_slack_ns,0.009778
 garut_row_lane,period_ns,1
-garut_row_lane,power_mw,47.8481
-garut_row_lane,setup_slack_ns,0.054858
+garut_row_lane,power_mw,47.7136
+garut_row_lane,setup_slack_ns,0.066536
 garut_row_lane,synth_cells,27199
 garut_row_lane,timed_endpoints,30718
-garut_row_lane,wire_length_um,224177
+garut_row_lane,wire_length_um,219608
