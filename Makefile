@@ -244,6 +244,7 @@ ci:
 include scripts/sim.mk
 include scripts/layout_checks.mk
 include scripts/handoff.mk
+include scripts/mutant_proofs.mk
 
 # both levels from RTL to GDS, their sign-off runs, the project's own checks, the hand-off
 # views, and the documents made from the layouts held against them; the partition's run comes

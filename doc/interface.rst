@@ -176,7 +176,10 @@ set, a new frame does not start its ingest while its bank holds a complete frame
 been released through FLAG_RELEASE; s_axis_tready stays low and STATUS bit 0 is set.
 
 A flag read is served by the core, which gives the first-pass reports priority on the bank;
-the answer takes a few register-clock cycles.
+the answer takes a few register-clock cycles. Reports of the four partitions that wait for the
+bank in the same cycles are written in an order that is not specified. A frame that never
+completes, such as one lost to a core reset, leaves in its bank whichever of its reports were
+written before, and those words carry no defined result.
 
 Resets
 ======
