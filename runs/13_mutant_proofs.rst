@@ -2,7 +2,8 @@
 Proofs of the surviving mutants
 ===============================
 
-The sign-off's mutant runs of both levels (run 11) left six mutants that no bench run catches:
+The sign-off's mutant runs of both levels (run 11, and again the release run, run 14) left six
+mutants that no bench run catches:
 partition 26, 101 and 102 and top 24, 99 and 109. Each is settled here by a miter of the mutated
 module against the original. Five are proved to change no port of the module at which they are
 judged. Top 99 changes the top's ports, and a reset in the middle of a re-decode shows it, so it
@@ -228,4 +229,7 @@ What failed or is left open
   row-flag memory models, rest on the arguments above and not on a solver.
 - A1, A3 and A4 rest on the timing of the row buffer, the scheduler and ingest. The checks
   proposed above are not in the bench.
-- The test for top 99 is not written, and the survivor stays until it is.
+- The test for top 99 is not written. The interface description now states that reports
+  waiting for the bank together are written in an order that is not specified and that a lost
+  frame's flag words carry no result, so such a test would hold the design to an order that the
+  specification leaves free. The mutant stays listed as a survivor with that reason.
