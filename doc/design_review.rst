@@ -6,7 +6,8 @@ The plan of garut-ecc was reviewed before design work began. The review read the
 the statement of work and worked concrete cases through it in ordinary operation, at its
 limits, through errors, resets and mode changes, and against the area, pin, timing and power
 budgets. A fault was recorded only where a case showed it. Findings R15 to R19 came from a
-second pass over the plan after the first fixes were made.
+second pass over the plan after the first fixes were made, and R20 to R25 from a review of the
+signed-off design, its runs and its documents before the release.
 
 The plan was changed as the fix column says, and the specification and the interface
 description carry the result. The last two columns name the test or run that must show each fix
@@ -36,7 +37,8 @@ those of the min-sum slice's RTL.
        the port.
      - ``+test=workload`` with frames back to back, FIGURE frame_cycles at most 1,024. Slice
        assertion that a decode write is never displaced.
-     - Fixed. The workload run passes at 986 cycles a frame; both assertions hold in every run.
+     - Fixed. The workload run passes at 977 cycles a frame with 32 rows a frame decoded again
+       (R20); both assertions hold in every run.
    * - R2
      - The re-decode took the corrected stage symbol as S7. A row with errors at bits 16, 34,
        65 and 145 and stage symbol 0x1F has a raw S7 of 0xE5. Given 0x1F the t = 4 locator
@@ -208,3 +210,67 @@ those of the min-sum slice's RTL.
        frame and every beat up to and including the next tlast.
      - ``+test=framing`` and ``+test=core_reset``.
      - Fixed. The framing and core_reset runs pass.
+   * - R20
+     - The throughput target holds at one row in eight decoded twice, 32 rows a frame, but the
+       workload run decoded 6 rows a frame again and the re-decode time at 32 rows was derived
+       (about 190 cycles), not measured. The ingest pause grows with that time.
+     - serious
+     - The workload's frames are built so that at least 32 rows of each are decoded again and
+       every frame still decodes (Testbench cases, workload). The run prints FIGURE
+       redecoded_rows, which a goal holds at 32 or more. The run with random errors stays as
+       ``+test=random_load``.
+     - ``+test=workload``, FIGURE frame_cycles and redecoded_rows; the LANES check at 16,
+       32 and 64 lanes.
+     - Fixed at 32 lanes. The workload run gives FIGURE redecoded_rows 32 and frame_cycles 977.
+       Open at 64 lanes, where the row buffers set the period and the longest interval is
+       1,049 cycles (specification, Sizing).
+   * - R21
+     - The outline derived at RTL freeze was not held by a goal, so a later layout could grow
+       without a failing check.
+     - minor
+     - Goals on die_area_um2 of 17,770 um2 (partition) and 92,700 um2 (top).
+     - Sign-off goals of both levels.
+     - Fixed. The goals pass in the release run.
+   * - R22
+     - Six mutants survived the testbench and were only reasoned to change no port: partition
+       26, 101 and 102, top 24, 99 and 109.
+     - serious
+     - Each is killed by a test, or a formal run shows that no port sequence tells it from the
+       design, with its depth and its assumptions.
+     - ``make mutant-proofs``, the mutants check of both levels.
+     - Five proved: partition 26, 101 (under one input assumption) and 102, top 24 and 109 change
+       no port of their module. Top 99 differs only in flag words that the interface
+       description gives no result, and stays a survivor.
+   * - R23
+     - The config run's marginal frames, which catch the former survivors top 93 and
+       partition 25, were found by trying seeds, and other seeds find none. A change of the
+       model or the cases could lose the catch silently.
+     - minor
+     - The derivation checks the property that makes each frame catch and fails the run
+       without it.
+     - ``+test=config``, seen to fail on a frame without the property.
+     - Fixed. The config run passes, seeds 1001 to 1030 all find both frames, and a search with
+       no erased row in partition 2 fails the run.
+   * - R24
+     - Every call of the flow's final step merged the partition's GDS again, so the file that
+       the partition's sign-off run had read changed its bytes, and the top's check of levels
+       failed until the top's GDS was merged again. Built from an empty folder, the committed
+       scripts also gave another partition than the signed-off one, whose floorplan predated
+       the setting that holds scan_en at 0, and that partition failed the slew limit on 19 SE
+       pins.
+     - serious
+     - The merge runs only when the final DEF has changed. scan_en is free until the clock
+       tree and held at 0 from the post-tree repair on, as the signed-off layouts were built,
+       and the sign-off targets make their log folder. One ``make signoff`` from a clean
+       checkout then rebuilds the signed-off layouts byte for byte.
+     - The release run, ``make signoff`` from a clean clone.
+     - Fixed. The release run (run 14) from a clean clone rebuilt the layouts of run 11 byte for
+       byte and gave SIGNOFF PASS at both levels.
+   * - R25
+     - The integration notes still said that no hand-off view was built and no power or
+       IR-drop figure was measured, and CI ran no coverage.
+     - minor
+     - Documents brought up to the release run, each figure naming its run. CI's function
+       steps run coverage.
+     - Release run; CI.
+     - Fixed.

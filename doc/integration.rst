@@ -66,35 +66,16 @@ which the controller's software must treat as a retry.
 The pass-through stages have no reset, so pass_out is unknown for the first two clk cycles
 after power-up and follows pass_in from then on whatever the resets do.
 
-Hand-off views
-==============
-
-None of the views below has been built yet. The Makefile will build all of them from a clean
-checkout of the repository. Figures in the Liberty views that involve a memory macro rest on
-single-corner macro models and are estimates.
-
-=========  ===================================================================================
-View       Content
-=========  ===================================================================================
-GDS        layout of garut_ecc with the four partitions merged in
-LEF        abstract of garut_ecc, with its pins in their order along each edge, and abstract of
-           garut_row_lane
-Liberty    timing model of garut_ecc at the slow corner and at the fast corner
-netlist    final Verilog netlist of garut_ecc and of garut_row_lane
-SPEF       parasitics extracted from the final layout, for each corner
-SDC        constraints of garut_ecc for each mode, func and shift
-=========  ===================================================================================
-
-The hand-off also includes the port budgets of the partition and the bus plan, which gives
-the stations, layers and repeaters of every bus between partitions.
-
 Floorplan
 =========
 
-The outline is a rectangle near 1.4 : 1, first estimated at about 322 x 228 um. It is derived
-again at RTL freeze from the placed partition at 52% utilization, and the LEF gives the final
-size. Inside, the four partitions stand two by two around an east-west spine that holds the top
-logic and its memories, with the south pair flipped north-south.
+garut_ecc is 362.88 x 255.42 um (92,687 um2, 1.42 : 1), derived at RTL freeze from the
+synthesized partition at 52% utilization, and each partition is 174.96 x 101.52 um
+(17,762 um2). The four partitions stand two by two around an east-west spine, 50 um high, that
+holds the top logic and its memories, with the south pair flipped north-south and a 10.75 um
+channel between the partitions of a pair. The row-flag memories stand at the west end of the
+spine with ingress and the registers, and the check-state memories at the east end near
+egress.
 
 =====  =======================================================================================
 Edge   Pins
@@ -107,12 +88,14 @@ south  pass_out
 
 The block should be placed with its west edge toward the channel read buffer and the register
 bus, its east edge toward the buffer manager, and its north and south edges on the path of the
-flash sequencers' write-data bus. The pass_in pins spread over about 17 um of the north edge
-around the die's centre line, and pass_out leaves the south edge the same way, so the chip's
-bus can run straight through.
+flash sequencers' write-data bus. pass_in spreads over 33.7 um of the north edge around
+the die's centre line, and pass_out leaves the south edge in the same order, so the chip's bus
+can run straight through. The pin order document gives every pin of both levels, edge by edge,
+with its layer and position, generated from their abstracts.
 
 The block routes signals on M1 to M7 and carries its supply mesh on M8 and M9, so chip signals
-must be routed around it. The write-data bus crosses it as pass_in and pass_out.
+must be routed around it. The write-data bus crosses it as pass_in and pass_out. A partition
+routes on M1 to M6 and brings its supplies out on M6.
 
 Power
 =====
@@ -125,7 +108,32 @@ Static IR drop is limited to 3% of the supply per rail, measured from the bump p
 drops of the two levels add, so the limit is shared as 0.5% inside a partition and 2.5% at the
 top. The drop outside the block, from the package to the bumps, is not part of this budget.
 The budget assumes 3 mW for each 64x256 or 256x32 macro and 1.5 mW for each 1R1W macro.
-No power or IR-drop figure has been measured yet.
+
+=====================================  ==============  ==================================
+Figure                                 garut_row_lane  garut_ecc (partitions included)
+=====================================  ==============  ==================================
+Power                                  47.7 mW   232.5 mW
+Static IR drop, worst rail             0.40%      2.20%
+=====================================  ==============  ==================================
+
+These figures come from the sign-off runs of the release run (run 14), with the activity
+of the testbench's workload run. The memories have typical views only, so both figures are
+estimates.
+
+Port budgets
+============
+
+Every port of garut_row_lane but clk and the scan ports is registered inside it, and each path
+across its boundary is split at the pin. Of the 1,000 ps cycle the top gets 650 ps and the
+partition keeps 350 ps, counted from the mean clock arrival at the partition's registers, and
+the minimum delays are 0 on both sides. The port budget document gives each port group's budget
+with the worst slack achieved on each side of the boundary and in the flat timing of both
+levels, at the slow and the fast corner. The bus plan gives the stations, layers and repeaters
+of every bus between partitions and of the pass-through, beside its flat worst slack.
+
+Flat timing of both levels, from their final netlists and parasitics, gives +48.8 ps of
+setup slack at SS and +10.3 ps of hold slack at FF in functional mode (release run,
+``make flat-timing``).
 
 Pass-through bus
 ================
@@ -134,8 +142,9 @@ The controller's 264-bit write-data bus (256 data and 8 control bits) enters at 
 leaves at pass_out. It is registered twice in the spine, and the flash sequencers rely on its
 latency, so pass_out equals pass_in of exactly two clk cycles earlier. The two stages have no
 reset and belong to neither reset domain, so the latency holds in every reset state and in
-both modes. The latency is to be measured by simulation of the final netlist, and the
-testbench's workload run prints it as FIGURE pass_cycles.
+both modes. Simulation of the final netlists of the release run measures 2 cycles
+(``make sim-latency``), as does the testbench's workload run on the RTL (FIGURE pass_cycles).
+The same simulation measures the outer loop at 6 cycles in all four partitions.
 
 Scan
 ====
@@ -150,6 +159,120 @@ another unit's data in every mode, and with the reset register out of the chains
 low keeps the core in reset while the chains shift. The chains are stitched during layout, so
 scan_out is 0 in the RTL, and only the netlist and the layout views shift. scan_en must be 0 in
 functional operation.
+
+Hand-off views
+==============
+
+The views are written from the final layouts of both levels, the same databases that their
+sign-off runs judged, into build/handoff/. ``make signoff`` ends by building them with ``make
+handoff``, which reads them back, and ``make check-handoff`` repeats the read-back alone.
+Nothing under build/ is kept in the repository.
+
+==========================  =======================================================================
+File                        Content
+==========================  =======================================================================
+garut_ecc.gds               layout of garut_ecc with the four partitions merged in
+garut_ecc.lef               abstract of garut_ecc: outline, pins, supply straps and obstructions
+garut_ecc.pins              pins of garut_ecc in their order along each edge
+garut_ecc_CORNER.lib        timing model of garut_ecc, functional mode
+garut_ecc.v                 final netlist of garut_ecc, with the partitions as instances
+garut_ecc_CORNER.spef       parasitics of garut_ecc, extracted from its final layout
+garut_ecc.MODE.sdc          constraints of garut_ecc in func or shift mode
+garut_row_lane.lef          abstract of the partition, as the top was built and signed off with
+garut_row_lane.pins         pins of the partition in their order along each edge
+garut_row_lane_CORNER.lib   timing model of the partition, as the top was signed off with
+garut_row_lane.v            final netlist of the partition
+garut_row_lane_CORNER.spef  parasitics of the partition, extracted from its final layout
+garut_row_lane.MODE.sdc     constraints of the partition in func or shift mode, with its budgets
+MANIFEST.json               the files, their checksums and the sign-off runs they come from
+==========================  =======================================================================
+
+======  ==============  =======  ===========
+Corner  Cell libraries  Supply   Temperature
+======  ==============  =======  ===========
+slow    SS              0.63 V   100 C
+typ     TT              0.70 V   25 C
+fast    FF              0.77 V   0 C
+======  ==============  =======  ===========
+
+The memories (fakeram7_64x256, fakeram7_256x32 and fakeregfile_64x64) are abstracts of the
+PDK with a LEF and a single typical Liberty view but no layout. The GDS therefore names them
+without defining them, and the chip's GDS must bring their layouts. Timing figures that involve
+a memory rest on the typical view, derated by 10% in the constraints, and are estimates.
+
+Each timing model is written by a layout session of its own that loads the libraries of one
+corner only, because a session with several corners gives the fast model the slow
+clock-to-output. The models are written from constraints without the input driving cell,
+because the model would otherwise count that cell into every arc. The top's models are
+written in functional mode with scan_en held at 0, and read the sign-off run's parasitics
+of their corner. The partition's models are those that the top's sign-off read, and they were
+written from the parasitics that their own session extracted. Pins without an arc in the
+models are scan_en, the unread AXI4-Lite address, data and strobe bits and the constant write
+response at the top (interface description, Register interface), and the constant
+report_record[31:21] of the partition.
+
+The SPEF files are those of the sign-off runs, which extract each corner with the PDK's single
+set of rules, so the three corners of a level hold the same parasitics. Where a run lacks a
+corner, the views session extracts it from the final database instead.
+
+The constraints are written from constraints/ by a layout session on the final database and
+its slow-corner parasitics, with every budget's clock reference resolved to a register clock
+pin. They need no other file, and the functional mode holds scan_en at 0. The reference pin is
+the register nearest the mean clock arrival at the slow corner, so the input and output delays
+are those that the sign-off run used at that corner.
+
+Manifest
+--------
+
+MANIFEST.json is a JSON object with the fields below. Paths are relative to the root of the
+checkout that built the hand-off.
+
+======================  ====================================================================
+Field                   Content
+======================  ====================================================================
+format                  ``garut-ecc hand-off manifest 1``
+commit                  commit of the checkout (``git rev-parse HEAD``)
+dirty                   true if the checkout had changed or untracked files
+written                 time the manifest was written, UTC
+levels.LEVEL.signoff    the level's sign-off run: report, verdict, name, time and sha256
+levels.LEVEL.def        the run's DEF, whose DIEAREA the check compares with the LEF
+levels.LEVEL.sources    database and constraints that the level's views were written from
+files                   one entry for each file of the hand-off, sorted by name
+files[].name            file name in build/handoff/
+files[].level           garut_ecc or garut_row_lane
+files[].view            gds, lef, pins, liberty, netlist, spef or sdc
+files[].corner          slow, typ or fast (Liberty and SPEF only)
+files[].mode            func or shift (SDC only)
+files[].bytes           size in bytes
+files[].sha256          SHA-256 of the file
+files[].source          the file it was copied from
+======================  ====================================================================
+
+A source holds ``path``, ``sha256`` and ``read_by``, the runs whose report.json lists that file
+among their inputs, each with the checksum it recorded. A source inside a run's folder, such as
+its netlist or SPEF, also has ``written_by`` with that run's level.
+
+Read-back check
+---------------
+
+scripts/check_handoff.py reads the manifest and the views and fails on any of the following.
+It does not repeat the sign-off's checks.
+
+=======  ===========================================================================================
+Item     Fails when
+=======  ===========================================================================================
+files    a listed file is missing or differs in size or checksum, or the folder holds an unlisted one
+views    a level lacks its LEF, pin order, netlist, a corner's Liberty or SPEF, or a mode's SDC
+runs     a run's report is missing or has changed, its verdict is neither PASS nor OPEN, or a file
+         that a run read differs from what that run recorded
+pins     the pin names and directions of the LEF, each Liberty, the netlist and each SPEF differ, or
+         the supply pins of the LEF and the Liberty differ
+outline  the LEF SIZE differs from the DIEAREA of the run's DEF
+gds      the GDS has another top cell, a cell is referenced but not defined (the memories apart),
+         or a level's cell is missing or spans other than its LEF outline
+=======  ===========================================================================================
+
+The GDS is read with KLayout's Python module, and the check fails if that cannot be loaded.
 
 Software notes
 ==============

@@ -131,8 +131,30 @@ figures there are not final. Overflow and DRC are empty until a run routes.
      -
      -
      -
+   * - 13
+     - 2e0f0a6
+     - both
+     - proofs of the six surviving mutants: five equal, top 99 differs; 14 of 14 as expected
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 14
+     - 94a6615
+     - both
+     - release run from a clean clone: SIGNOFF PASS with --release at both levels, every own
+       check passes, layouts of run 11 byte for byte
+     - +66.5 / +83.1; flat +48.8
+     - 0
+     - +9.8 / +10.3; flat +10.3
+     - top: 3 gcell edges, 1 track each over the adjusted capacity
+     - 0
+     - 122,617 cells, IR 0.40% / 2.20%, 232.5 mW
 
 Records: 01_rtl_bench.rst, 02_mutants_front_end.rst, 03_mutants.rst, 04_lane_place.rst,
 05_top_place.rst, 06_lanes.rst, 07_lane_route.rst, 08_lane_signoff.rst, garut_ecc_signoff.rst
 (run 09), 10_own_checks.rst (the own checks on the layouts of runs 08 and 09) and
-11_final_signoff.rst with 11_signoff_verdicts.txt, 12_redecode_load.rst. Where two levels share a row, the partition's figure comes first.
+11_final_signoff.rst with 11_signoff_verdicts.txt, 12_redecode_load.rst, 13_mutant_proofs.rst
+and 14_release.rst with 14_release_verdicts.txt. Where two levels share a row, the partition's figure comes first.

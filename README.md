@@ -18,19 +18,31 @@ in the east and its logic, flip-flops and bus repeaters between them. The green 
 the 264 pass-through wires on M7, which run from the north edge over the channel to their two
 stations in the spine and on to the south edge.
 
+## Release 1.0
+
+Release 1.0 is commit 94a6615 (tag v1.0). From a clean clone with an empty build folder, one
+`make signoff` with `signoff run --release` at both levels gave SIGNOFF PASS for garut_row_lane
+and for garut_ecc, and every own check of the layouts, the netlists, the hand-off views and the
+documents passed (runs/14_release.rst, 1 h 10 min of wall time). Both levels are signed off, and
+signoff/pending is empty. Later commits add the proofs of the surviving mutants
+(`make mutant-proofs`, run 13) and change documents and run records, and none changes an input of
+the sign-off runs.
+
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, setup | 1.0 ns | partition +66.5 ps, top +83.1 ps; flat across both levels +48.8 ps | sign-off runs of both levels; make flat-timing |
 | Hold at every corner | 0 | partition +9.8 ps, top +10.3 ps; flat +10.3 ps | sign-off runs of both levels; make flat-timing |
-| Frame period at 32 lanes | at most 1,024 cycles | 986 cycles | bench run workload, FIGURE frame_cycles |
+| Frame period at 32 lanes, one row in eight decoded again | at most 1,024 cycles | 977 cycles, 32 rows a frame decoded again | bench run workload, FIGURE frame_cycles and redecoded_rows |
 | Pass-through latency | exactly 2 cycles | 2 cycles | bench run workload; final netlists, make sim-latency |
 | Outer loop | at most 6 cycles | 6 cycles in all four partitions | final netlists, make sim-latency |
-| Static IR drop, partition / top | 0.5% / 2.5% | 0.40% / 2.19% | sign-off runs of both levels |
+| Static IR drop, partition / top | 0.5% / 2.5% | 0.40% / 2.20% | sign-off runs of both levels |
+| Power, top with partitions | none | 232.5 mW (estimate) | top sign-off run, workload activity |
 | Partition cells (planned 26,000) | 52,000 in the limits | 27,199 after synthesis, 34,145 placed | partition sign-off run |
 | Top cells (planned 16,000) | 32,000 in the limits | 13,909 after synthesis, 30,505 placed | top sign-off run |
-| Partition utilization at RTL freeze | 52% | 51.9% of the synthesized cells, 55.7% routed | outline script, partition sign-off run |
+| Outline, partition / top | 17,770 / 92,700 um2 | 17,762 / 92,687 um2 (174.96 x 101.52, 362.88 x 255.42 um) | sign-off goals of both levels |
+| Partition utilization at RTL freeze | 52% | 51.9% of the synthesized cells | outline script, make targets |
 | Channel between partitions | at most 12 um | 10.75 um | make targets |
 | SLVT share | at most 32% | partition 1.2%, top 7.8% | make targets |
 | Port-register skew across both levels | sign-off's bar, 50 ps at 1 GHz | 31.6 ps; top and partitions 9.4 ps apart (target 30 ps) | make targets |
@@ -38,49 +50,66 @@ stations in the spine and on to the south edge.
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off runs of both levels |
 | Mutants caught, all / control | 85% / 70% | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 | sign-off runs of both levels |
 
-All figures come from the layouts of commit 728f384 and the sign-off runs of both levels on them
-with the bench of commit 8e1a94a (runs/11_final_signoff.rst). The commits after 728f384 change
-documents, the bench, the targets script and make targets, and no input of a layout. Figures
-that rest on the memories' typical-only views (paths through the macros, power, IR drop) are
+All figures come from the release run (runs/14_release.rst) on commit 94a6615. Figures that
+rest on the memories' typical-only views (paths through the macros, power, IR drop) are
 estimates.
 
 ## Status
 
-Both levels are signed off: `signoff run` gives SIGNOFF PASS for garut_row_lane and for
-garut_ecc, whose check of levels reads the partition's passing run on the same GDS and RTL, and
-signoff/pending is empty. Both levels together hold 122,617 cells. The project's own checks pass
-on the same layouts: flat timing of both levels at SS and FF in both modes, the targets that
-sign-off does not measure, the bus plan, the scan flush through all chains, the four-state runs
-and both fixed latencies (`make layout-checks sim-checks`).
+Closed: both levels signed off from one clean `make signoff` (SIGNOFF PASS with `--release`),
+with flat timing of both levels, the targets that sign-off does not measure, the scan flush
+through all chains, the four-state runs, both fixed latencies, the hand-off views with their
+read-back check, and the bus plan, port budgets and pin order held to the release layouts
+(`make doc-checks`). The workload decodes 32 rows of every frame again at 977 cycles a frame.
+Of the six mutants that the bench does not catch, five are proved to change no port of their
+module (`make mutant-proofs`, runs/13_mutant_proofs.rst), and the sixth is listed below.
 
-RTL freeze: commit bfd4acf. After it, an RTL change needs a reason from a report, a review or a
-failing test, and none was made. At freeze the partition's outline is 174.96 x 101.52 um
-(17,762 um2), derived at 52% utilization from the synthesized cells counted as scan flops and
-the six macros; the routed partition holds 5,451 um2 of cells (34,145, clock and hold buffers
-included) and 4,048 um2 of macros. With a 10.75 um channel and a 50 um spine the die is
-362.88 x 255.42 um (92,687 um2, 1.42 : 1).
-
-Done: the specification, interface description, integration notes and review table; the
-bit-exact reference model; the RTL of both levels (LANES 16, 32 and 64 elaborate and pass a
-bench run); the self-checking testbench (12 runs); constraints by mode; both levels through
-scan, clock trees, routing, GDS and sign-off; the partition's views; the bus plan from the
-final layouts; flat timing, targets, scan flush, four-state and latency scripts; the port
-budgets of the partition on both sides of its boundary and the pin order of both levels.
+RTL freeze: commit bfd4acf, and the RTL has not changed since. At freeze the partition's
+outline is 174.96 x 101.52 um (17,762 um2), derived at 52% utilization from the synthesized
+cells counted as scan flops and the six macros. With a 10.75 um channel and a 50 um spine the
+die is 362.88 x 255.42 um (92,687 um2, 1.42 : 1).
 
 Open and known weaknesses, none of which sign-off fails:
 
-- Mutant survivors, each reasoned to change no port, none proved. Partition: 26 inverts the
-  output of a register that reloads its own output on a hold cycle, so the stored bit flips
-  every hold cycle and reads true in the one state that reads it; 101 and 102 (the re-decode's
-  held syndrome and the Chien root count updated every cycle). Top: 24 (a check-state read
-  enable stuck at 1), 99 (the row-flag arbiter's turn) and 109 (the re-decode locator's window
-  shifting one cycle early). The bench now catches the former survivors top 26 and 93 and
-  partition 25.
+- Mutant top 99 survives. It changes the order in which the row flags write reports that
+  wait for the bank in the same cycles, and a miter shows the difference at frame 8, at the
+  top's ports only through the flag words of a frame that a core reset cancels. The interface
+  description leaves that order free and gives those words no result, so no bench run can
+  catch it without fixing an order that the specification does not. Partition 101's proof
+  assumes that the syndrome holds for one cycle after the locator starts, which the decoder's
+  timing gives but no assertion checks.
+- At 64 lanes the row buffers set the frame period, and frames leave alternately about 680
+  and 1,049 cycles apart (mean about 865), so the longest interval passes 1,024. The
+  sign-off builds 32 lanes (977 cycles). 16 lanes give 1,553.
+- The workload's 32 rows a frame are all of one kind (first pass failed, stage symbol kept);
+  rows whose stage symbol the outer code corrects are covered by random_load and redecode at
+  6 or fewer a frame.
 - Hold at the fast corner is the thinnest margin, +10.3 ps at the pass-through's first
   stations, whose clock arrives about 33 ps after the mean from which their input budget counts.
+- The port budgets leave the top's side of scan_in 41.2 ps short of its 650 ps at SS in
+  functional mode (flat +95.8 ps), and the merged broadcast 2.3 ps on the top's side.
 - The centre cut carries 1,210 wires, a fifth more than planned, 254 of them on M2.
 - The top's scan chains run through the partitions first and end in the top's own flops, an
   order the plan lists the other way round; scan_out then leaves from a top register.
+- The memories have typical views only, and the GDS names them without a layout, which the
+  chip's GDS must bring. The partition's timing views come from the views session's own
+  extraction, about 8 ps more optimistic at the top than sign-off's extraction; flat timing
+  uses sign-off's.
+- The top's power in runs/signoff.csv was written as the top's own recorded power plus four
+  times the partition's, as the top's power check adds them, because a release run may not
+  record and an `--only` run of the partition does not count as its full run.
+- The bench's derived frames differ between the simulators (Verilator drops a call whose
+  result is unused), though each passes in both.
+
+## Hand-off
+
+`make signoff` ends with `make handoff`, which writes build/handoff/ from the signed-off
+databases: the top's GDS with the partitions merged in, LEF, Liberty at the slow, typical and
+fast corners, netlists, SPEF and SDC of both levels, and MANIFEST.json with every file's size
+and checksum, the commit and the sign-off runs. It then reads the views back
+(`make check-handoff`). The integration notes describe the views, the outline and pins, power,
+clocks, resets, scan, the pass-through and the budgets; doc/pin_order.rst, doc/budgets.rst and
+doc/bus_plan.rst are generated from the release layouts and checked against them.
 
 ## Use
 
@@ -106,10 +135,11 @@ The whole hand-off build, from a clean checkout, is
 It builds the partition from RTL to GDS with its views and runs its full sign-off, builds the
 top against those views and the partition's GDS and runs the top's full sign-off, and then runs
 the project's own checks of the final layouts (`make layout-checks`: flat timing, targets, bus
-plan) and netlists (`make sim-checks`: four-state runs, scan flush, fixed latencies). The layout
-stages always run on 8 threads, because their results depend on the thread count.
-`make budgets` and `make pin-order PIN_ORDER_CHECK=1` compare the port budgets and the pin order
-in doc/ with the final layouts and the abstracts, and fail when they differ.
+plan) and netlists (`make sim-checks`: four-state runs, scan flush, fixed latencies), writes and
+reads back the hand-off views (`make handoff`), and holds the bus plan, the port budgets and the
+pin order in doc/ to the layouts (`make doc-checks`). `SIGNOFF_ARGS=--release` applies the
+release bars. The layout stages always run on 8 threads, because their results depend on the
+thread count. `make mutant-proofs` runs the proofs of the surviving mutants (about 4 minutes).
 
 | Folder | Content |
 |---|---|
