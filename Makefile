@@ -245,6 +245,7 @@ include scripts/sim.mk
 include scripts/layout_checks.mk
 include scripts/handoff.mk
 include scripts/mutant_proofs.mk
+include scripts/eco.mk
 
 # both levels from RTL to GDS, their sign-off runs, the project's own checks, the hand-off
 # views, and the documents made from the layouts held against them; the partition's run comes
