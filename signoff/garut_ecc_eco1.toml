@@ -4,8 +4,8 @@ design = "designs/garut_ecc_eco1.json"
 
 [files]
 synth = "build/garut_ecc_eco1/synth/garut_ecc.v"
-def = "build/garut_ecc_eco1/results/6_final.def"
-gds = "build/garut_ecc_eco1/results/6_final.gds"
+def = "build/garut_ecc_eco1/results/asap7/garut_ecc/base/6_final.def"
+gds = "build/garut_ecc_eco1/results/asap7/garut_ecc/base/6_final.gds"
 
 # the functional change on the routed top of release 1.0: new cells only, in free sites
 [frozen]
