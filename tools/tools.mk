@@ -34,3 +34,8 @@ prove = mkdir -p $(4)/in && \
 		--remove-port scan_out --hold scan_en=0 --clock clk --hints $(5)/hints --threads $(NUM_CORES) && \
 	cd "$$(realpath $(4))" && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 		|| { tail -30 eqcheck.log; exit 1; }; } && tail -3 eqcheck.log
+
+# synthesis of an ECO's added cells, without clock gates: $(call synthesize_cells,TOP,OUT,SDC,FILES)
+synthesize_cells = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	$(GATESYN) tools/synth_eco_cells.tcl $(1) $(2) $(3) "$(4)" > $(2).log 2>&1 \
+	|| { tail -20 $(2).log; exit 1; }
