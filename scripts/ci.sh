@@ -36,6 +36,13 @@ function_group() {
     -j "$threads" --out build/signoff/ci_top_function
 }
 
+# the ECO's configuration: the release's RTL and bench with the patches of eco/ applied
+eco_group() {
+  step eco_sources make eco-sources
+  step eco_function signoff_partial signoff/garut_ecc_eco1.toml --only lock,design,bench,coverage,mutants \
+    -j "$threads" --out build/signoff/ci_eco_function
+}
+
 flow_group() {
   step lane_flow make NUM_CORES="$threads" place-lane check-floorplan
   step lane_equivalence make NUM_CORES="$threads" equivalence-lane
@@ -54,7 +61,9 @@ function_group &
 function_pid=$!
 flow_group &
 flow_pid=$!
-wait $function_pid $flow_pid
+eco_group &
+eco_pid=$!
+wait $function_pid $flow_pid $eco_pid
 
 echo
 while read -r verdict name seconds; do

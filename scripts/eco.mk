@@ -92,3 +92,16 @@ eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TOP_LANE_GDS='$(abspath $(TOP_LANE_GDS))' NUM_CORES=$(NUM_CORES)
 
 eco: eco-gds
+
+# equivalence of the ECO's netlist with the patched RTL, the partition taken at its pins
+ECO_TOP_SNAPSHOT = $(filter-out $(addprefix $(ECO_BUILD)/synth/rtl/,$(notdir $(filter rtl/lane/%,$(LANE_RTL)))),$(ECO_SNAPSHOT))
+eco-equivalence:
+	$(call prove,$(TOP),$(ECO_RESULTS)/6_final.v,$(ECO_TOP_SNAPSHOT),$(ECO_BUILD)/equivalence,$(ECO_BUILD)/synth)
+
+# sign-off of the ECO's configuration; the partition's own run must have passed for 'levels'
+ECO_SIGNOFF_OUT = build/signoff/garut_ecc-eco1
+.PHONY: signoff-eco
+signoff-eco: eco
+	mkdir -p $(dir $(ECO_SIGNOFF_OUT))
+	signoff run $(ECO_SIGNOFF) -j 7 --out $(ECO_SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+		-D lane_views=$(TOP_VIEWS) $(SIGNOFF_ARGS) > $(ECO_SIGNOFF_OUT).log 2>&1; status=$$?; tail -3 $(ECO_SIGNOFF_OUT).log; exit $$status

@@ -145,7 +145,9 @@ for {set bit 0} {$bit < 10} {incr bit} {
   set register [one_register "u_registers.read_address\[$bit\]"]
   dict set joins port:read_address_qn\[$bit\] [[$register findITerm QN] getNet]
 }
-dict set joins port:flag_wait_qn [[[one_register u_registers.flag_wait] findITerm QN] getNet]
+foreach name {read_held address_held data_held bvalid rvalid flag_wait} {
+  dict set joins port:${name}_qn [[[one_register u_registers.$name] findITerm QN] getNet]
+}
 
 # read data bits 10:0, 14:12 and 16: the register's D input moves behind the new term
 set read_bits {0 1 2 3 4 5 6 7 8 9 10 12 13 14 16}

@@ -64,6 +64,8 @@ def main():
             if name.split("$")[0] not in full_names:
                 sys.exit(f"{name}: no register of that name in {args.names}")
             name = full_names[name.split("$")[0]]
+            # the database keeps a register's bit brackets escaped, as DEF writes them
+            name = name.replace("[", "\\[").replace("]", "\\]")
         print(f"  {{{{{name}}} {master} {{{' '.join(pins)}}}}}")
     print("}")
 
