@@ -168,8 +168,8 @@ dict for {port net} $joins {
   say "  $port [$net getName]"
 }
 
-# cells, with scan twins for the registers; a released net that feeds two or more new pins
-# does so through a buffer of its own, so that the released driver sees one more load only
+# cells, with scan twins for the registers; a released net feeds the new pins through a buffer
+# of its own beside its driver, so that the released paths see one short stub only
 set port_loads {}
 foreach cell $eco_cells {
   lassign $cell name master pins
@@ -200,7 +200,7 @@ foreach cell $eco_cells {
     }
     if {[string match port:* $net_name]} {
       set net [dict get $joins $net_name]
-      if {[lsearch -exact $new_nets $net] < 0 && [llength [dict get $port_loads $net_name]] > 1} {
+      if {[lsearch -exact $new_nets $net] < 0} {
         if {![dict exists $taps $net_name]} {
           set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "eco1_tap[dict size $taps]"]
           set tap_net [odb::dbNet_create $block "eco1_tap[dict size $taps]_net"]
