@@ -245,17 +245,19 @@ include scripts/sim.mk
 include scripts/layout_checks.mk
 include scripts/handoff.mk
 include scripts/mutant_proofs.mk
+include scripts/bench_checks.mk
 include scripts/eco.mk
 
-# both levels from RTL to GDS, their sign-off runs, the project's own checks, the hand-off
-# views, and the documents made from the layouts held against them; the partition's run comes
-# first, since the top's check of levels reads it
+# both levels from RTL to GDS, their sign-off runs, the project's own checks, the proofs of
+# the surviving mutants, the hand-off views, and the documents made from the layouts held
+# against them; the partition's run comes first, since the top's check of levels reads it
 signoff: signoff-lane
 	$(MAKE) views-lane
 	$(MAKE) gds-top
 	$(MAKE) signoff-top
 	$(MAKE) layout-checks
 	$(MAKE) sim-checks
+	$(MAKE) mutant-proofs
 	$(MAKE) handoff
 	$(MAKE) doc-checks
 

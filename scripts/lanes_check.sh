@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# builds the bench at 16, 32 and 64 lanes with a probe of the frame scheduler, runs the redecode,
-# workload and random_load runs at each, and prints the figures and the probe's durations
+# builds the bench at 16, 32 and 64 lanes with a probe of the frame scheduler and the locator
+# hold check, runs the redecode, workload and random_load runs at each, and prints the figures
+# and the probe's durations
 set -euo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-4}
@@ -26,7 +27,8 @@ run_width() {
   mkdir -p "$folder"
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -DGARUT_LANES="$lanes" -j "$threads" --top-module garut_ecc_tb -Mdir "$folder/obj" -o bench -Itb \
-    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" $models $files tb/garut_schedule_probe.sv \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" $models $files \
+    tb/garut_schedule_probe.sv tb/garut_locator_hold_check.sv \
     > "$folder/build.log" 2>&1 || { tail -20 "$folder/build.log"; return 1; }
   for run in redecode workload random_load; do
     "$folder/obj/bench" +test=$run +period_ns=1 > "$folder/$run.log" 2>&1 || true

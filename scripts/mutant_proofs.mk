@@ -7,4 +7,7 @@ MUTANT_PROOFS_ARGS ?=
 # every survivor of the sign-off's mutant runs reaches its recorded verdict, and the controls
 # are found to differ; MUTANT_PROOFS_ARGS="--only NAME ..." runs some of them
 mutant-proofs:
-	python3 tests/mutants/prove.py --build $(MUTANT_PROOFS_BUILD) --jobs $(MUTANT_PROOFS_JOBS) $(MUTANT_PROOFS_ARGS)
+	mkdir -p $(MUTANT_PROOFS_BUILD)
+	python3 tests/mutants/prove.py --build $(MUTANT_PROOFS_BUILD) --jobs $(MUTANT_PROOFS_JOBS) $(MUTANT_PROOFS_ARGS) \
+		> $(MUTANT_PROOFS_BUILD)/prove.log 2>&1; \
+		status=$$?; tail -n 20 $(MUTANT_PROOFS_BUILD)/prove.log; exit $$status

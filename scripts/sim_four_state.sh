@@ -24,7 +24,9 @@ replacements = {os.path.basename(path): path for path in sys.argv[2:]}
 design = json.load(open("designs/garut_ecc.json"))
 files = ["sim/macros/fakeram7_64x256.sv", "sim/macros/fakeram7_256x32.sv",
          "sim/macros/fakeregfile_64x64.sv", "sim/cells/ICGx1_ASAP7_75t_R.sv"]
-for path in design["files"] + design["bench"]["files"]:
+# the locator hold check binds inside the design, which the sign-off's bench may not do
+checks = ["tb/garut_locator_hold_check.sv"]
+for path in design["files"] + design["bench"]["files"] + checks:
     files.append(replacements.pop(os.path.basename(path), path))
 if replacements:
     sys.exit(f"four-state: {', '.join(replacements)} is not a file of the design")
@@ -47,7 +49,7 @@ for listing in "$work"/run*.f; do
     echo "$run: pass"
   else
     failed=$((failed + 1))
-    echo "$run: FAIL, $(grep -m1 -E 'BENCH FAIL|rror' "$log" || echo "no BENCH PASS (exit $status)")"
+    echo "$run: FAIL, $(grep -m1 -E 'BENCH FAIL|rror|ERROR' "$log" || echo "no BENCH PASS (exit $status)")"
   fi
 done
 

@@ -26,6 +26,8 @@ for path in json.load(open("designs/garut_ecc.json"))["files"]:
 if replacements:
     sys.exit(f"latency: {', '.join(replacements)} is not a file of the design")
 EOF
+  # the locator hold check binds to an RTL module, which the netlists do not keep
+  echo tb/garut_locator_hold_check.sv >> "$work/files.f"
 elif [ $# -eq 2 ]; then
   for netlist in "$1" "$2"; do
     if [ ! -s "$netlist" ]; then

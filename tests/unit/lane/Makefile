@@ -20,6 +20,8 @@ LANE_RTL := $(RTL) \
   $(ROOT)/rtl/lane/garut_row_lane.sv \
   minsum_slice_stub.sv
 
+CHECKS := $(ROOT)/tb/garut_locator_hold_check.sv
+
 VERILATOR := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(THREADS)
 
 .PHONY: all lint vectors decoder lane clean
@@ -34,13 +36,13 @@ $(VECTORS)/decoder_vectors.hex: row_reference.py
 
 vectors: $(VECTORS)/decoder_vectors.hex
 
-$(BUILD)/decoder/Vtb_row_decoder: $(RTL) tb_row_decoder.sv
+$(BUILD)/decoder/Vtb_row_decoder: $(RTL) $(CHECKS) tb_row_decoder.sv
 	mkdir -p $(BUILD)
-	$(VERILATOR) --top-module tb_row_decoder -Mdir $(BUILD)/decoder $(RTL) tb_row_decoder.sv > $(BUILD)/decoder.build.log 2>&1
+	$(VERILATOR) --top-module tb_row_decoder -Mdir $(BUILD)/decoder $(RTL) $(CHECKS) tb_row_decoder.sv > $(BUILD)/decoder.build.log 2>&1
 
-$(BUILD)/lane/Vtb_row_lane: $(LANE_RTL) tb_row_lane.sv
+$(BUILD)/lane/Vtb_row_lane: $(LANE_RTL) $(CHECKS) tb_row_lane.sv
 	mkdir -p $(BUILD)
-	$(VERILATOR) --top-module tb_row_lane -Mdir $(BUILD)/lane $(LANE_RTL) tb_row_lane.sv > $(BUILD)/lane.build.log 2>&1
+	$(VERILATOR) --top-module tb_row_lane -Mdir $(BUILD)/lane $(LANE_RTL) $(CHECKS) tb_row_lane.sv > $(BUILD)/lane.build.log 2>&1
 
 decoder: vectors $(BUILD)/decoder/Vtb_row_decoder
 	$(BUILD)/decoder/Vtb_row_decoder +verilator+quiet +vectors=$(VECTORS) | tee $(BUILD)/decoder.log | tail -n 3
