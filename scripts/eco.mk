@@ -105,3 +105,10 @@ signoff-eco: eco
 	mkdir -p $(dir $(ECO_SIGNOFF_OUT))
 	signoff run $(ECO_SIGNOFF) -j 7 --out $(ECO_SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 		-D lane_views=$(TOP_VIEWS) $(SIGNOFF_ARGS) > $(ECO_SIGNOFF_OUT).log 2>&1; status=$$?; tail -3 $(ECO_SIGNOFF_OUT).log; exit $$status
+
+# the nets whose routing the ECO changed, against the release's final DEF; a released net that
+# is gone fails it
+.PHONY: eco-nets
+eco-nets:
+	python3 scripts/eco_nets.py --start $(TOP_RESULTS)/6_final.def --final $(ECO_RESULTS)/6_final.def --list \
+		> $(ECO_BUILD)/nets.txt; status=$$?; sed -n '1,4p' $(ECO_BUILD)/nets.txt; exit $$status
