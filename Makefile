@@ -247,6 +247,7 @@ include scripts/handoff.mk
 include scripts/mutant_proofs.mk
 include scripts/bench_checks.mk
 include scripts/eco.mk
+include scripts/eco_checks.mk
 
 # both levels from RTL to GDS, their sign-off runs, the project's own checks, the proofs of
 # the surviving mutants, the hand-off views, and the documents made from the layouts held

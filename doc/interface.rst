@@ -137,6 +137,7 @@ Address     Name                Access  Reset        Content
 0x038       FRAMES_DROPPED      RO      0            frames dropped for framing errors
 0x03C       ROWS_CORRECTED      RO      0            rows sent with at least one location flipped and not failed
 0x040       ROWS_FAILED         RO      0            rows sent with the failed bit
+0x044       FRAME_FLIPS         RO      0            locations flipped in the last frame out, see Frame flips
 0x800       ROW_FLAGS           RO      memory       bank = bit 10, row = bits 9:2, 512 words
 ==========  ==================  ======  ===========  ================================================================
 
@@ -152,6 +153,35 @@ rst_n, and LAST_FRAME reads 0 with bit 16 clear until a frame completes.
 COUNTER_CLEAR and IRQ_STATUS writes reach the core as one core-cycle pulse each. A counter
 event in the same cycle as the clear is lost. An interrupt cause set in the same cycle as its
 clear stays set.
+
+Frame flips
+-----------
+
+FRAME_FLIPS was added in release 1.1. It describes the last frame whose row 255 was accepted at
+egress, from m_axis_tuser[2:0] of that frame's 256 beats.
+
+=======  ====================================================================
+Bits     Field
+=======  ====================================================================
+10:0     sum of m_axis_tuser[2:0] over the frame's 256 beats, 0 to 1,024
+11       zero
+14:12    largest m_axis_tuser[2:0] among those beats
+15       zero
+16       valid, set when the first frame after rst_n has left egress
+31:17    zero
+=======  ====================================================================
+
+The register is kept on clk. It changes at the clk edge at which the beat with m_axis_tlast is
+accepted, and the new value includes that beat. It then holds until the last beat of the next
+frame is accepted, however long egress is held by m_axis_tready. A read returns the value of a
+single core cycle, as for the counters. When that cycle is the one in which the last beat is
+transferred, the read returns the previous frame's value.
+
+Every frame that leaves egress is counted, including a frame whose rows or whose outer decode
+failed. A frame dropped for a framing error never reaches egress and leaves the register as it
+was. rst_n clears the register and the partial sum of a frame in egress, so after a core reset
+in mid-egress FRAME_FLIPS reads 0 and the next frame to leave counts only its own beats.
+reg_rst_n and COUNTER_CLEAR leave it unchanged.
 
 Row flags
 ---------
@@ -188,8 +218,9 @@ Resets
 Event                      Outcome
 =========================  ========================================================================
 rst_n low alone            every core register is reset: frames in flight are lost, both row
-                           buffers and flag banks are free (their contents stay), counters and
-                           interrupt causes are 0, s_axis_tready and m_axis_tvalid are low. The
+                           buffers and flag banks are free (their contents stay), counters,
+                           FRAME_FLIPS and interrupt causes are 0, s_axis_tready and
+                           m_axis_tvalid are low. The
                            register domain keeps its configuration and enables. A flag read that
                            is pending or arrives while the core is in reset, or within two core
                            cycles after, is answered SLVERR with data 0.

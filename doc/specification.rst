@@ -198,7 +198,9 @@ alone, so it runs while the next frame's outer decode goes on in the slice. The 
 complete when all four partitions are done: its flags are final, the counters and the interrupt
 cause are updated, and egress starts. Egress sends the 256 rows in order, one row of 128 data
 bits a beat, with the row's status on m_axis_tuser. The row buffer is free when the last beat
-has been accepted.
+has been accepted. From release 1.1 the top also adds up m_axis_tuser[2:0] over the accepted
+beats of each frame and keeps the sum and the largest count of the last frame out in the
+register FRAME_FLIPS, beside the counters (interface description, Frame flips).
 
 A scan in which no row near its end is decoded again takes 134 cycles. The decoder works while
 the scan goes on, so a row decoded again adds only a few cycles, except where it waits behind
