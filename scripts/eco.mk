@@ -17,6 +17,11 @@ $(ECO_SOURCE)/.patched: $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) $(ECO_PATCHES)
 	cp -r rtl tb $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -p1 --forward --no-backup-if-mismatch -F0 -d $(ECO_SOURCE) < $$patch || exit 1; done
 	touch $@
+	cd $(ECO_SOURCE) && find rtl -type f | sort | xargs sha256sum > $(CURDIR)/$(ECO_BUILD)/rtl.sum.new
+	cmp -s $(ECO_BUILD)/rtl.sum.new $(ECO_BUILD)/rtl.sum || mv $(ECO_BUILD)/rtl.sum.new $(ECO_BUILD)/rtl.sum
+
+# the patched RTL's content, which alone restarts the synthesis of the ECO
+$(ECO_BUILD)/rtl.sum: $(ECO_SOURCE)/.patched
 
 # the patched RTL through the release's synthesis, for equivalence and sign-off
 ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(LANE_RTL) $(TOP_RTL)) $(ECO_SOURCE)/rtl/top/garut_frame_flips.sv
@@ -26,7 +31,7 @@ ECO_SNAPSHOT = $(addprefix $(ECO_BUILD)/synth/rtl/,$(notdir $(ECO_RTL)))
 .PHONY: eco-synth eco-cells
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(ECO_SOURCE)/.patched constraints/$(TOP).func.sdc tools/synth.tcl
+$(ECO_NETLIST): $(ECO_BUILD)/rtl.sum constraints/$(TOP).func.sdc tools/synth.tcl
 	rm -rf $(ECO_BUILD)/synth
 	mkdir -p $(ECO_BUILD)/synth/rtl
 	cp $(ECO_RTL) $(ECO_BUILD)/synth/rtl/
@@ -37,7 +42,7 @@ $(ECO_NETLIST): $(ECO_SOURCE)/.patched constraints/$(TOP).func.sdc tools/synth.t
 ECO_CELLS = $(ECO_BUILD)/cells/garut_eco1_cells.v
 eco-cells: $(ECO_CELLS)
 
-$(ECO_CELLS): $(ECO_SOURCE)/.patched eco/frame_flips_cells.sv eco/frame_flips_cells.sdc tools/synth_eco_cells.tcl
+$(ECO_CELLS): $(ECO_BUILD)/rtl.sum eco/frame_flips_cells.sv eco/frame_flips_cells.sdc tools/synth_eco_cells.tcl
 	rm -rf $(ECO_BUILD)/cells
 	mkdir -p $(ECO_BUILD)/cells
 	$(call synthesize_cells,garut_eco1_cells,$(ECO_BUILD)/cells,eco/frame_flips_cells.sdc,$(ECO_SOURCE)/rtl/top/garut_frame_flips.sv eco/frame_flips_cells.sv)
