@@ -6,8 +6,9 @@ The plan of garut-ecc was reviewed before design work began. The review read the
 the statement of work and worked concrete cases through it in ordinary operation, at its
 limits, through errors, resets and mode changes, and against the area, pin, timing and power
 budgets. A fault was recorded only where a case showed it. Findings R15 to R19 came from a
-second pass over the plan after the first fixes were made, and R20 to R25 from a review of the
-signed-off design, its runs and its documents before the release.
+second pass over the plan after the first fixes were made, R20 to R25 from a review of the
+signed-off design, its runs and its documents before the release, R26 to R29 from a reading of
+release 1.0 as it was handed off, and R30 from a review of the change of release 1.1.
 
 The plan was changed as the fix column says, and the specification and the interface
 description carry the result. The last two columns name the test or run that must show each fix
@@ -238,9 +239,9 @@ those of the min-sum slice's RTL.
      - Each is killed by a test, or a formal run shows that no port sequence tells it from the
        design, with its depth and its assumptions.
      - ``make mutant-proofs``, the mutants check of both levels.
-     - Five proved: partition 26, 101 (under one input assumption) and 102, top 24 and 109 change
-       no port of their module. Top 99 differs only in flag words that the interface
-       description gives no result, and stays a survivor.
+     - Five proved: partition 26, 101 (under one input assumption, checked in simulation since
+       R27) and 102, top 24 and 109 change no port of their module. Top 99 differs only in flag
+       words that the interface description gives no result, and stays a survivor.
    * - R23
      - The config run's marginal frames, which catch the former survivors top 93 and
        partition 25, were found by trying seeds, and other seeds find none. A change of the
@@ -273,4 +274,56 @@ those of the min-sum slice's RTL.
      - Documents brought up to the release run, each figure naming its run. CI's function
        steps run coverage.
      - Release run; CI.
+     - Fixed.
+   * - R26
+     - The README named release 1.0 by a tag, but the handed-off repository holds no tag, so the
+       name pointed at nothing that a user receives.
+     - minor
+     - Releases are named by their commit alone, and the README says that tags are not kept.
+     - README.
+     - Fixed.
+   * - R27
+     - The proof of partition mutant 101 assumes that the syndrome into the t = 4 locator holds
+       for one cycle after a search starts, and nothing checked that assumption, so the proof
+       could rest on a false premise.
+     - serious
+     - A checker bound to every t = 4 locator fails the run when syndrome_5 changes in the cycle
+       after a start, and counts its checks. Sign-off's own bench runs cannot carry it, because
+       its design check bars a bench that reaches inside the design, so it runs in the project's
+       simulations: the four-state runs of all twelve bench runs (the partition's bench is the
+       top's bench seen through one partition), the runs at 16, 32 and 64 lanes and the unit
+       decoder bench.
+     - ``make sim-four-state`` (in ``make signoff``), ``make lanes-check`` (in CI),
+       ``make bench-check-negative``, which sees it fail on a copy whose syndrome moves in that
+       cycle.
+     - Fixed. Every run reaches the check (192 checks in workload, 2 to 40 in the others), and
+       none fails.
+   * - R28
+     - ``make mutant-proofs`` ran outside ``make signoff``, so the claim that five survivors are
+       proved rested on a separate run.
+     - minor
+     - ``make signoff`` runs the proofs, and their failure fails it.
+     - ``make signoff``.
+     - Fixed.
+   * - R29
+     - The top's power in runs/signoff.csv was written by hand as the sum of two runs' figures,
+       so one recorded figure was not one that a run had printed.
+     - minor
+     - Every configuration's figures are recorded by one full run without the release bars and
+       with ``--record``.
+     - Runs with ``--record`` of garut_row_lane, garut_ecc and garut_ecc-eco1 (run 15).
+     - Fixed.
+   * - R30
+     - FRAME_FLIPS (release 1.1) must read the same in every order of events at its edges: a read
+       in the cycle of a frame's last beat, a core reset in mid-egress, a register reset or a
+       counter clear after a frame, a held m_axis_tready, a frame dropped for framing. The ECO
+       that adds it may change no released cell, and sign-off's equivalence compares a gated
+       register's input also where its clock gate is shut, so a read entry that differs from the
+       resynthesized netlist there fails even though no read can see it.
+     - serious
+     - The interface description gives the outcome of each case. The ECO's read entry changes
+       the read-data registers' inputs only in a register read of word 0x011, and its new
+       registers hang on leaves of the released clock tree near the mean arrival.
+     - The ECO's bench patch (every frame of six runs, core_reset, reg_reset, both_resets, axil),
+       ``make eco-bench-negative``, the ECO configuration's sign-off (frozen, equiv, rtl, gatesim).
      - Fixed.

@@ -111,6 +111,10 @@ write are both pending at a register-clock edge the write goes first. Partial wr
 s_axil_wstrb. Writes to read-only or unmapped addresses are ignored and answered OKAY, and
 reads of unmapped addresses return 0 with OKAY.
 
+A read below 0x800 that is not taken together with a write is answered at the register edge
+after the one that accepts its address. s_axil_rvalid rises at that edge, and s_axil_rdata
+holds the value of the core cycle that ends at it.
+
 Each domain takes its reset through one register. The register domain is in reset in every
 register cycle that follows a reg_clk edge at which reg_rst_n is low, and in the register
 cycle after the edge at which it is seen high again. In those cycles every s_axil ready and

@@ -14,7 +14,8 @@ mkdir -p "$work"
 
 # wrong copies of the FRAME_FLIPS logic: name, file under the sources, sed edit. The partial
 # sum variant compares in four states, so that the reset at power-up still clears it and only a
-# later core reset in mid-egress leaves the partial sum behind.
+# later core reset in mid-egress leaves the partial sum behind. The last two move the update a
+# core cycle late or early, which only a read whose value is taken at the last beat's edge sees.
 variants=$(cat <<'EOF'
 sum_without_last	rtl/top/garut_frame_flips.sv	s/flips_sum <= beat_sum;/flips_sum <= running_sum;/
 kept_in_core_reset	rtl/top/garut_frame_flips.sv	/flips_\(sum\|max\|valid\) <= [0-9]*'[bd]0;/d
@@ -26,6 +27,8 @@ tready_ignored	rtl/top/garut_frame_flips.sv	s/assign accepted = m_axis_tvalid &&
 cleared_by_register_reset	rtl/top/garut_ecc.sv	s/\.core_reset_n  (core_reset_n),/.core_reset_n  (core_reset_n \&\& register_active),/
 cleared_by_counter_clear	rtl/top/garut_ecc.sv	s/\.core_reset_n  (core_reset_n),/.core_reset_n  (core_reset_n \&\& !counter_clear),/
 read_as_rows_failed	rtl/top/garut_registers.sv	s/ADDRESS_FRAME_FLIPS:    read_value = frame_flips;/ADDRESS_FRAME_FLIPS:    read_value = rows_failed;/
+updated_a_cycle_late	rtl/top/garut_frame_flips.sv	s/^  assign frame_flips = \(.*\);$/  always_ff @(posedge clk) begin\n    frame_flips <= \1;\n  end/
+updated_before_tready	rtl/top/garut_frame_flips.sv	s/end else if (accepted \&\& m_axis_tlast) begin/end else if (m_axis_tvalid \&\& m_axis_tlast) begin/
 EOF
 )
 
