@@ -132,7 +132,13 @@ the inverted read cancel, so the locator's outputs are equal with no assumption.
 Partition 101. syndrome_5_held follows syndrome_5 in every cycle instead of at the start, and it
 is read once, in the first UPDATE two cycles after the start. With A1 the value read is the one
 at the start. Without A1 the locator's lambda differs in frame 5 (control partition_101_free),
-so the proof rests on A1.
+so the proof rests on A1. Since release 1.1, A1 is checked in simulation: tb/garut_locator_hold_check.sv,
+bound to every t = 4 locator, fails a run in which syndrome_5 changes in the cycle after a start.
+It runs in the four-state runs of all twelve bench runs (``make sim-four-state``, part of
+``make signoff``), in the runs at 16, 32 and 64 lanes, and in the unit decoder bench, and each run
+reaches it (192 checks in workload, 2 to 40 in the others). ``make bench-check-negative`` sees it
+fail on a copy whose syndrome moves in that cycle. Sign-off's own bench runs do not carry it,
+because sign-off's design check bars a bench that reaches inside the design.
 
 Partition 102. root_count is updated in every cycle, and the Chien search's outputs then differ
 outside done. Two proofs settle it at the partition's ports. The first (chien_observed.sv, the
@@ -227,8 +233,9 @@ What failed or is left open
   before it is read.
 - The composition of the two proofs of partition 102, and the soundness of the macro and
   row-flag memory models, rest on the arguments above and not on a solver.
-- A1, A3 and A4 rest on the timing of the row buffer, the scheduler and ingest. The checks
-  proposed above are not in the bench.
+- A3 and A4 rest on the timing of the row buffer, the scheduler and ingest, and the checks
+  proposed above are not in the bench. A1 is checked in the project's simulations since
+  release 1.1 (above).
 - The test for top 99 is not written. The interface description now states that reports
   waiting for the bank together are written in an order that is not specified and that a lost
   frame's flag words carry no result, so such a test would hold the design to an order that the

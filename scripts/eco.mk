@@ -98,7 +98,10 @@ eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco: eco-gds
 
-# equivalence of the ECO's netlist with the patched RTL, the partition taken at its pins
+# equivalence of the ECO's netlist with the patched RTL, the partition taken at its pins by its
+# slow timing view
+.PHONY: eco-equivalence
+eco-equivalence: EQUIVALENCE_LIBS += $(ROUTED_VIEWS)/$(LANE)_slow.lib
 ECO_TOP_SNAPSHOT = $(filter-out $(addprefix $(ECO_BUILD)/synth/rtl/,$(notdir $(filter rtl/lane/%,$(LANE_RTL)))),$(ECO_SNAPSHOT))
 eco-equivalence:
 	$(call prove,$(TOP),$(ECO_RESULTS)/6_final.v,$(ECO_TOP_SNAPSHOT),$(ECO_BUILD)/equivalence,$(ECO_BUILD)/synth)
