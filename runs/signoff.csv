@@ -16,6 +16,23 @@ garut_ecc,setup_slack_ns,0.083076
 garut_ecc,synth_cells,13909
 garut_ecc,timed_endpoints,24052
 garut_ecc,wire_length_um,496131
+garut_ecc-eco1,bench_frame_cycles,977
+garut_ecc-eco1,bench_lanes,32
+garut_ecc-eco1,bench_pass_cycles,2
+garut_ecc-eco1,bench_redecoded_rows,32
+garut_ecc-eco1,cell_area_um2,4036.4
+garut_ecc-eco1,core_area_um2,17336.2
+garut_ecc-eco1,die_area_um2,92686.8
+garut_ecc-eco1,excepted_endpoints,0
+garut_ecc-eco1,exceptions,2
+garut_ecc-eco1,frame_cycles_at_32_lanes,977
+garut_ecc-eco1,hold_slack_ns,0.010507
+garut_ecc-eco1,period_ns,1
+garut_ecc-eco1,power_mw,232.598
+garut_ecc-eco1,setup_slack_ns,0.08164
+garut_ecc-eco1,synth_cells,13997
+garut_ecc-eco1,timed_endpoints,24168
+garut_ecc-eco1,wire_length_um,500421
 garut_row_lane,bench_frame_cycles,977
 garut_row_lane,bench_lanes,32
 garut_row_lane,bench_pass_cycles,2
