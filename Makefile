@@ -243,23 +243,26 @@ ci:
 # the project's own simulation and layout checks
 include scripts/sim.mk
 include scripts/layout_checks.mk
-include scripts/handoff.mk
 include scripts/mutant_proofs.mk
 include scripts/bench_checks.mk
 include scripts/eco.mk
 include scripts/eco_checks.mk
+include scripts/eco_signoff.mk
+# the hand-off takes the ECO'd top, so it reads the ECO's names
+include scripts/handoff.mk
 
-# both levels from RTL to GDS, their sign-off runs, the project's own checks, the proofs of
-# the surviving mutants, the hand-off views, and the documents made from the layouts held
-# against them; the partition's run comes first, since the top's check of levels reads it
+# Both levels from RTL to GDS with their sign-off runs, the ECO on the top's routed database
+# with its own sign-off run beside the top's, the project's own checks of both tops, the proofs
+# of the surviving mutants, the hand-off views of the ECO'd top, and the documents made from its
+# layout held against it. The partition's run comes first, since the check of levels reads it.
+# Steps on the same line work in folders of their own and run side by side.
 signoff: signoff-lane
 	$(MAKE) views-lane
 	$(MAKE) gds-top
-	$(MAKE) signoff-top
-	$(MAKE) layout-checks
-	$(MAKE) sim-checks
-	$(MAKE) mutant-proofs
+	$(MAKE) -j 2 signoff-top signoff-eco
+	$(MAKE) -j 3 layout-checks sim-checks mutant-proofs
+	$(MAKE) -j 2 eco-layout-checks eco-sim-checks
 	$(MAKE) handoff
-	$(MAKE) doc-checks
+	$(MAKE) eco-doc-checks
 
 .PHONY: signoff

@@ -56,7 +56,7 @@ Tables
 
 .. tables written by scripts/budgets.py
 
-Figures from the layouts and sign-off runs of the release run (run 14), in ps.
+Figures from the layouts and sign-off runs of the release 1.1 run (run 16), in ps.
 
 Budgets of each port group, as the partition's SDC sets them:
 
@@ -85,20 +85,20 @@ outside, pin by pin:
 ========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
 Group     Setup inside  Setup outside  Setup flat  Setup flat less sum  Hold inside  Hold outside  Hold flat  Hold flat less sum
 ========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
-row_in    +113.3        +32.8          +174.6      +10.1 to +38.4       +9.6         +26.0         +52.4      +10.0 to +22.1
-row_read  +89.0         +434.8         +580.0      +15.5 to +30.6       +15.1        +26.3         +59.4      +12.4 to +15.5
-row_out   +106.9        +14.1          +146.4      -18.1 to +9.2        +38.7        +15.3         +56.6      -7.1 to +0.0
-report    +62.4         +30.1          +157.1      -6.9 to +13.9        +42.9        +9.1          +65.5      -17.7 to +0.0
-partial   +93.5         +28.5          +174.6      -10.7 to +13.1       +38.1        +9.9          +55.1      -17.8 to +2.1
-merged    +92.8         +2.3           +163.5      +14.0 to +50.8       +5.5         +23.7         +49.8      +4.4 to +24.0
-sched     +133.4        +156.4         +348.8      +15.7 to +33.4       +4.5         +45.4         +72.9      +9.9 to +17.6
+row_in    +113.3        +32.8          +174.5      +10.1 to +38.4       +9.6         +26.0         +52.4      +10.0 to +22.2
+row_read  +89.0         +434.8         +580.0      +15.4 to +30.7       +15.1        +26.3         +59.4      +12.6 to +15.7
+row_out   +106.9        +12.2          +144.4      -18.1 to +9.2        +38.7        +15.3         +56.6      -7.1 to +0.0
+report    +62.4         +30.2          +157.3      -6.8 to +14.1        +42.9        +6.5          +61.6      -17.7 to -0.0
+partial   +93.5         +25.9          +171.4      -11.2 to +13.1       +38.1        +9.9          +55.1      -17.8 to +2.1
+merged    +92.8         +2.3           +163.5      +14.0 to +50.8       +5.5         +23.7         +49.8      +4.4 to +24.1
+sched     +133.4        +156.4         +348.8      +15.7 to +33.3       +4.5         +45.4         +72.9      +9.9 to +17.6
 status    +85.3         +284.7         +382.4      -7.9 to +12.7        +40.5        +24.0         +65.6      -7.4 to +0.3
-cfg       +110.8        +60.2          +196.8      +13.2 to +35.0       +10.8        +43.1         +71.4      +12.3 to +21.7
-rst_n     +135.6        +121.8         +279.6      +21.1 to +25.8       +11.3        +94.6         +124.0     +17.8 to +21.7
+cfg       +110.8        +60.1          +196.7      +13.3 to +35.1       +10.8        +43.1         +71.4      +12.5 to +21.8
+rst_n     +135.6        +112.5         +270.3      +21.1 to +25.8       +11.3        +99.2         +128.6     +17.8 to +21.6
 lane_id   +112.9        none           none        none                 +13.9        none          none       none
 scan_en   none          none           none        none                 none         none          none       none
-scan_in   +96.7         -41.2          +95.8       -21.1 to +62.1       +6.0         +31.2         +43.7      -10.7 to +13.9
-scan_out  +65.3         +113.5         +195.6      -13.8 to +15.2       +50.9        +16.6         +83.4      -11.8 to +1.2
+scan_in   +96.7         -49.2          +87.3       -21.2 to +62.0       +6.0         +34.6         +50.5      -6.8 to +13.9
+scan_out  +65.3         +113.5         +195.5      -13.8 to +15.1       +50.9        +16.6         +83.4      -11.8 to +1.2
 ========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
 
 Reference pin of each corner, and its clock arrival late / early in each partition of the flat
@@ -108,7 +108,7 @@ design:
 Corner  Reference pin                                       u_lane0        u_lane1        u_lane2        u_lane3
 ======  ==================================================  =============  =============  =============  =============
 SS      u_row_decoder.u_locator_t4.length[0]$_DFFE_PP_/CLK  460.6 / 388.5  457.0 / 385.4  460.6 / 388.5  467.7 / 394.4
-FF      u_row_decoder.u_chien.flag[10]$_DFFE_PP_/CLK        243.4 / 207.5  248.9 / 212.4  243.5 / 207.6  253.1 / 215.9
+FF      u_row_decoder.u_chien.flag[10]$_DFFE_PP_/CLK        243.4 / 207.6  248.9 / 212.4  243.5 / 207.6  253.1 / 215.9
 ======  ==================================================  =============  =============  =============  =============
 
 .. end of the tables written by scripts/budgets.py
@@ -120,9 +120,9 @@ Every figure of the tables is positive but the outside setup slack of scan_in, a
 figure is positive.
 
 The top's side is the tighter one for the wide buses. Of its 650 ps, the merged broadcast
-leaves 2.3 ps at SS (u_lane0/merged_data[81]), the row_out bus 14.1 ps (u_lane0/row_out_valid)
+leaves 2.3 ps at SS (u_lane0/merged_data[81]), the row_out bus 12.2 ps (u_lane0/row_out_valid)
 and row_in 32.8 ps, while the partition keeps 89 to 136 ps of setup slack on every input group.
-The flat slack of these buses is +146 ps or more, so the cycle has margin, most of it in the
+The flat slack of these buses is +144 ps or more, so the cycle has margin, most of it in the
 partition's share. About 40 ps moved from the partition to the top, 690 ps to the top and 310
 ps kept inside, would even out the two sides of these buses.
 
@@ -138,7 +138,7 @@ share, whereas the flat analysis takes back the pessimism of a common clock path
 output groups the partition's check does get that credit, between the launching flop and the
 reference register, and the sum falls within 18 ps of the flat slack on either side.
 
-scan_in reads -41.2 ps outside and +95.8 ps flat at SS. The scan chains are timed here in
+scan_in reads -49.2 ps outside and +87.3 ps flat at SS. The scan chains are timed here in
 functional mode, where u_lane0's scan_in comes from the top's scan_in port, whose input delay
 of 500 ps leaves the top only 150 ps of the partition's 650 ps, and the scan_in of u_lane1 to
 u_lane3 comes from the previous partition's scan_out, so that its arrival includes that

@@ -128,8 +128,8 @@ net, or from the spans of the nets' pins.
 
 .. tables written by scripts/bus_plan.py
 
-Figures from the routed top, built and signed off in the release run (run 14). Crossings come
-from routed wires, and slack from a session with both levels flat, the built clock tree,
+Figures from the routed top, built and signed off in the release 1.1 run (run 16). Crossings
+come from routed wires, and slack from a session with both levels flat, the built clock tree,
 parasitics extracted at both levels (4 partitions).
 
 Buses, with the worst setup and hold slack at the slow corner over every pin of each bus:
@@ -137,21 +137,21 @@ Buses, with the worst setup and hold slack at the slow corner over every pin of 
 ========  ====================================================  ================  ================================================================================================================  =============================================  ===================  =============  =============
 Bus       Source to sink                                        Bits              Stations at the top (um)                                                                                          Layers                                         Buffers + inverters  Setup          Hold
 ========  ====================================================  ================  ================================================================================================================  =============================================  ===================  =============  =============
-row_in    u_ingress to u_lane0, u_lane2                         169               u_ingress at (45.9, 113.3)                                                                                        M3 28%, M4 6%, M5 50%, M7 11%                  403 + 169            +448 ps        +44 ps
-row_in    u_ingress to u_lane1, u_lane3                         169               u_ingress at (60.5, 110.6)                                                                                        M2 23%, M4 31%, M5 12%, M6 19%, M7 10%         1188 + 169           +175 ps        +39 ps
-row_read  u_egress to u_lane0                                   8                 u_egress at (6.4, 148.8)                                                                                          M2 18%, M3 54%, M4 7%, M5 22%                  4 + 8                +619 ps        +62 ps
-row_read  u_egress to u_lane1                                   8                 u_egress at (192.1, 140.3)                                                                                        M2 15%, M3 35%, M4 17%, M5 32%                 4 + 8                +580 ps        +51 ps
+row_in    u_ingress to u_lane0, u_lane2                         169               u_ingress at (45.9, 113.3)                                                                                        M3 28%, M4 6%, M5 50%, M7 11%                  403 + 169            +447 ps        +44 ps
+row_in    u_ingress to u_lane1, u_lane3                         169               u_ingress at (60.5, 110.6)                                                                                        M2 23%, M4 31%, M5 12%, M6 19%, M7 10%         1188 + 169           +174 ps        +39 ps
+row_read  u_egress to u_lane0                                   8                 u_egress at (6.4, 148.8)                                                                                          M2 18%, M3 54%, M4 7%, M5 22%                  4 + 8                +618 ps        +62 ps
+row_read  u_egress to u_lane1                                   8                 u_egress at (192.1, 140.3)                                                                                        M2 15%, M3 35%, M4 17%, M5 32%                 4 + 8                +580 ps        +54 ps
 row_read  u_egress to u_lane2                                   8                 u_egress at (7.1, 106.9)                                                                                          M2 18%, M3 61%, M5 16%                         0 + 8                +619 ps        +49 ps
 row_read  u_egress to u_lane3                                   8                 u_egress at (191.6, 133.9)                                                                                        M2 5%, M3 38%, M5 48%, M7 8%                   6 + 8                +598 ps        +57 ps
-row_out   u_lane0 to u_egress                                   134               u_egress at (206.9, 118.1)                                                                                        M2 26%, M4 40%, M6 26%                         884 + 2              +146 ps        +391 ps
+row_out   u_lane0 to u_egress                                   134               u_egress at (206.9, 118.1)                                                                                        M2 26%, M4 40%, M6 26%                         884 + 2              +144 ps        +391 ps
 row_out   u_lane1 to u_egress                                   134               u_egress at (206.9, 118.1)                                                                                        M2 8%, M3 21%, M4 16%, M5 56%                  8 + 0                +156 ps        +135 ps
 row_out   u_lane2 to u_egress                                   134               u_egress at (206.9, 118.1)                                                                                        M2 20%, M4 39%, M5 5%, M6 30%                  832 + 2              +163 ps        +305 ps
 row_out   u_lane3 to u_egress                                   134               u_egress at (206.9, 118.1)                                                                                        M3 15%, M5 75%                                 21 + 2               +183 ps        +117 ps
-report    u_lane0 to u_row_flags                                40 (11 unloaded)  u_row_flags at (104.4, 147.3)                                                                                     M2 13%, M3 14%, M4 52%, M5 16%                 35 + 0               +383 ps        +148 ps
-report    u_lane1 to u_row_flags                                40 (11 unloaded)  u_row_flags at (111.1, 144.3)                                                                                     M2 22%, M4 48%, M6 25%                         162 + 1              +244 ps        +330 ps
-report    u_lane2 to u_row_flags                                40 (11 unloaded)  u_row_flags at (105.1, 132.4)                                                                                     M2 9%, M3 21%, M4 23%, M5 40%, M6 7%           41 + 0               +427 ps        +183 ps
-report    u_lane3 to u_row_flags                                40 (11 unloaded)  u_row_flags at (109.2, 136.2)                                                                                     M2 13%, M3 5%, M4 44%, M5 9%, M6 28%           183 + 0              +157 ps        +370 ps
-partial   u_lane0 to u_merge                                    195               u_merge at (254.2, 132.4)                                                                                         M2 16%, M4 46%, M5 7%, M6 27%                  1102 + 9             +175 ps        +238 ps
+report    u_lane0 to u_row_flags                                40 (11 unloaded)  u_row_flags at (104.4, 147.3)                                                                                     M2 13%, M3 14%, M4 52%, M5 16%                 35 + 0               +394 ps        +137 ps
+report    u_lane1 to u_row_flags                                40 (11 unloaded)  u_row_flags at (111.1, 144.3)                                                                                     M2 22%, M4 48%, M6 25%                         162 + 1              +247 ps        +330 ps
+report    u_lane2 to u_row_flags                                40 (11 unloaded)  u_row_flags at (105.1, 132.4)                                                                                     M2 9%, M3 21%, M4 23%, M5 40%, M6 7%           41 + 0               +427 ps        +176 ps
+report    u_lane3 to u_row_flags                                40 (11 unloaded)  u_row_flags at (109.2, 136.2)                                                                                     M2 13%, M3 5%, M4 44%, M5 9%, M6 28%           183 + 0              +157 ps        +369 ps
+partial   u_lane0 to u_merge                                    195               u_merge at (254.2, 132.4)                                                                                         M2 16%, M4 46%, M5 7%, M6 27%                  1102 + 9             +171 ps        +240 ps
 partial   u_lane1 to u_merge                                    195 (3 unloaded)  u_merge at (258.3, 137.6)                                                                                         M3 8%, M5 86%                                  20 + 0               +584 ps        +138 ps
 partial   u_lane2 to u_merge                                    195 (3 unloaded)  u_merge at (252.3, 111.8)                                                                                         M2 24%, M4 40%, M5 6%, M6 26%                  1242 + 0             +239 ps        +285 ps
 partial   u_lane3 to u_merge                                    195 (3 unloaded)  u_merge at (258.5, 114.1)                                                                                         M3 9%, M5 85%                                  19 + 0               +587 ps        +128 ps
@@ -162,13 +162,13 @@ status    u_lane1 to u_ingress, u_scheduler                     3               
 status    u_lane2 to u_ingress, u_scheduler                     3                 u_ingress at (132.6, 130.0); u_scheduler at (153.0, 132.0)                                                        M3 45%, M4 32%, M7 18%                         8 + 0                +598 ps        +176 ps
 status    u_lane3 to u_ingress, u_scheduler                     3                 u_ingress at (144.1, 130.3); u_scheduler at (157.3, 134.3)                                                        M2 7%, M3 6%, M4 47%, M5 6%, M6 30%            15 + 0               +382 ps        +278 ps
 cfg       u_ingress to all partitions                           19                u_ingress at (50.6, 148.1)                                                                                        M2 9%, M3 10%, M4 28%, M5 12%, M6 34%, M7 7%   170 + 19             +197 ps        +50 ps
-scan      port to u_lane0                                       8                 none at the top                                                                                                   M4 10%, M6 76%, M7 7%                          25 + 0               +96 ps         +117 ps
+scan      port to u_lane0                                       8                 none at the top                                                                                                   M4 10%, M6 76%, M7 7%                          25 + 0               +87 ps         +123 ps
 scan      u_lane0 to u_lane1                                    8                 none at the top                                                                                                   M2 19%, M4 52%, M6 25%                         49 + 0               +196 ps        +420 ps
-scan      port to all partitions                                1                 none at the top                                                                                                   M2 20%, M3 43%, M4 24%, M6 8%                  549 + 0              unconstrained  unconstrained
+scan      port to all partitions                                1                 none at the top                                                                                                   M2 20%, M3 42%, M4 24%, M6 9%                  549 + 0              unconstrained  unconstrained
 scan      u_lane1 to u_lane2                                    8                 none at the top                                                                                                   M2 13%, M3 8%, M4 49%, M5 11%, M6 17%          51 + 0               +210 ps        +446 ps
 scan      u_lane2 to u_lane3                                    8                 none at the top                                                                                                   M2 37%, M4 38%, M6 17%                         53 + 0               +230 ps        +430 ps
 scan      u_lane3 to u_egress, u_ingress, u_merge, u_row_flags  8                 u_egress at (223.6, 131.1); u_ingress at (60.7, 112.7); u_merge at (255.2, 116.8); u_row_flags at (108.6, 144.3)  M2 16%, M4 46%, M5 14%, M6 19%                 28 + 0               +316 ps        +174 ps
-reset     u_core_reset to all partitions                        1                 u_core_reset at (82.2, 141.1)                                                                                     M2 18%, M3 17%, M4 37%, M5 9%, M6 19%          35 + 3               +127 ps        +64 ps
+reset     u_core_reset to all partitions                        1                 u_core_reset at (82.2, 141.1)                                                                                     M2 18%, M3 16%, M4 36%, M5 8%, M6 21%          36 + 4               +115 ps        +60 ps
 pass      pass_in to pass_out                                   264               stage 1 at (181.3, 142.4); stage 2 at (181.2, 113.0)                                                              M3 14%, M5 13%, M7 71%                         1366 + 528           +144 ps        +39 ps
 ========  ====================================================  ================  ================================================================================================================  =============================================  ===================  =============  =============
 
@@ -204,13 +204,13 @@ status    u_lane3 to u_ingress, u_scheduler                     0               
 cfg       u_ingress to all partitions                           18              19      19              0              0
 scan      port to u_lane0                                       8               0       0               0              0
 scan      u_lane0 to u_lane1                                    0               8       8               0              0
-scan      port to all partitions                                4               3       4               0              0
+scan      port to all partitions                                5               3       4               0              0
 scan      u_lane1 to u_lane2                                    0               8       8               0              0
 scan      u_lane2 to u_lane3                                    0               8       8               0              0
 scan      u_lane3 to u_egress, u_ingress, u_merge, u_row_flags  1               3       8               0              0
-reset     u_core_reset to all partitions                        5               3       1               0              0
+reset     u_core_reset to all partitions                        6               4       1               0              0
 pass      pass_in to pass_out                                   0               14      0               264            264
-other     clock, tie-offs, unit to unit                         86              52      355             0              0
+other     clock, tie-offs, unit to unit                         107             57      356             0              0
 ========  ====================================================  ==============  ======  ==============  =============  =============
 
 Tracks at the cuts, with 70% of the free tracks counted usable:
@@ -218,9 +218,9 @@ Tracks at the cuts, with 70% of the free tracks counted usable:
 ==============  =============  =========  =============  ===========  ======  ====  =====================
 Cut             Position (um)  Layers     Wires on them  Free tracks  Usable  Used  Wires on other layers
 ==============  =============  =========  =============  ===========  ======  ====  =====================
-west loop pins  x = 88.6       M4 and M6  641            1785         1249    51%   M2 293
-centre          x = 181.4      M4 and M6  956            1784         1248    77%   M2 254
-east loop pins  x = 274.3      M4 and M6  562            1785         1249    45%   M2 121
+west loop pins  x = 88.6       M4 and M6  661            1785         1249    53%   M2 296
+centre          x = 181.4      M4 and M6  962            1784         1248    77%   M2 254
+east loop pins  x = 274.3      M4 and M6  563            1785         1249    45%   M2 121
 north channel   y = 203.6      M5 and M7  264            4803         3362    8%    none
 south channel   y = 51.8       M5 and M7  264            4803         3362    8%    none
 ==============  =============  =========  =============  ===========  ======  ====  =====================
@@ -231,10 +231,11 @@ Findings
 ========
 
 The figures above come from the final layouts of both levels, those that the sign-off runs of
-the release run (run 14) judged, with flat timing of both levels. They are the layouts of run
-11, which the release run built again byte for byte.
+the release 1.1 run (run 16) judged, with flat timing of both levels. The top is the routed top
+of release 1.0 with ECO 1 applied, which adds its cells in free sites and moves no released
+cell, and the partition is that of release 1.0.
 
-Centre cut. 1,210 wires cross the centre cut, 956 of them on M4 and M6 (77% of the 1,248
+Centre cut. 1,216 wires cross the centre cut, 962 of them on M4 and M6 (77% of the 1,248
 usable tracks) and 254 on M2. The specification's first estimate of about 1,000 wires was low
 by about a fifth. The 50.22 um spine holds the buses because the router takes M2 for about a
 fifth of them. A spine of 55.35 um (205 rows) gives about 120 more usable tracks on M4 and M6,
@@ -256,8 +257,8 @@ stations hold the design's least hold slack at the fast corner, +10.3 ps in the 
 because their clock arrives about 33 ps after the mean arrival from which the input budget
 counts.
 
-Clocks. In the flat view the port registers see the clock at a mean of 442.6 ps at the top
-and 452.1 ps in the partitions, 9.4 ps apart, and the farthest, u_ingress.row_east_index, is
+Clocks. In the flat view the port registers see the clock at a mean of 442.8 ps at the top
+and 452.1 ps in the partitions, 9.2 ps apart, and the farthest, u_ingress.row_east_index, is
 31.6 ps early against their common mean, within sign-off's 50 ps. The top's tree step puts a
 buffer in front of each partition's clock pin, so that the partition's port registers, 218.1 ps
 behind the pin at the slow corner, meet the top's registers beside them. At that step the

@@ -265,20 +265,51 @@ def check_views(manifest):
     return faults, f"every level has its LEF, pin order, netlist, Liberty and SPEF at {', '.join(CORNERS)} and SDC in {', '.join(MODES)}"
 
 
+def check_run(level, signoff, role):
+    # a run's report as the manifest recorded it, and its inputs
+    path = signoff["report"]
+    if not os.path.isfile(path):
+        return [f"{level}: {path} is missing"], None
+    faults = []
+    if sha256(path) != signoff["sha256"]:
+        faults.append(f"{level}: {path} changed since the hand-off was written")
+    if signoff["verdict"] not in VERDICTS:
+        faults.append(f"{level}: the {role} run {signoff['name']} has the verdict {signoff['verdict']}")
+    return faults, json.load(open(path)).get("inputs", {})
+
+
 def check_runs(manifest):
     faults = []
     notes = []
+    named = {}
     for level, record in manifest["levels"].items():
         signoff = record["signoff"]
-        path = signoff["report"]
-        if not os.path.isfile(path):
-            faults.append(f"{level}: {path} is missing")
+        run_faults, inputs = check_run(level, signoff, "sign-off")
+        faults += run_faults
+        named[signoff["name"]] = (level, "hand-off", signoff["verdict"])
+        notes.append(f"{signoff['name']} {signoff['verdict']} of {signoff['time']}")
+        base = record.get("base")
+        if base is None:
             continue
-        if sha256(path) != signoff["sha256"]:
-            faults.append(f"{level}: {path} changed since the hand-off was written")
-        if signoff["verdict"] not in VERDICTS:
-            faults.append(f"{level}: the sign-off run's verdict is {signoff['verdict']}")
-        notes.append(f"{level} {signoff['verdict']} of {signoff['time']}")
+        if not record.get("origin"):
+            faults.append(f"{level}: the layout has a base run but no origin")
+        base_faults, base_inputs = check_run(level, base, "base")
+        faults += base_faults
+        named[base["name"]] = (level, "base", base["verdict"])
+        notes.append(f"{base['name']} {base['verdict']} of {base['time']} as the base of {level}")
+        # the ECO's run must have read the very layout that the base run signed off
+        if inputs is not None and base_inputs is not None:
+            layouts = [key for key in base_inputs if key.endswith(".def")]
+            if not layouts:
+                faults.append(f"{level}: the base run {base['name']} lists no DEF among its inputs")
+            for key in layouts:
+                if inputs.get(key) != base_inputs[key]:
+                    faults.append(f"{level}: the run {signoff['name']} did not read {key} as the base run "
+                                  f"{base['name']} signed it off")
+    listed = {entry["name"]: (entry["level"], entry["role"], entry["verdict"])
+              for entry in manifest.get("signoff_runs", [])}
+    if listed != named:
+        faults.append(f"the list of sign-off runs ({', '.join(sorted(listed))}) differs from the levels' runs")
     sources = [entry["source"] for entry in manifest["files"]]
     for record in manifest["levels"].values():
         sources += record.get("sources", [])

@@ -1,12 +1,19 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 
-# signed-off layouts and runs of both levels
-HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+# Signed-off layouts and runs of both levels. The top is the release's routed top with ECO 1
+# applied, whose database the ECO stage writes as eco1.odb, and the run of the layout that the
+# ECO started from is named as its base. The release's own top is handed off with
+# HANDOFF_TOP_RESULTS=$(TOP_RESULTS), HANDOFF_TOP_ODB=$(TOP_RESULTS)/6_final.odb,
+# HANDOFF_TOP_RUN=$(TOP_SIGNOFF_OUT) and HANDOFF_TOP_BASE_RUN and HANDOFF_TOP_ORIGIN empty.
+HANDOFF_TOP_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_TOP_ODB ?= $(ECO_RESULTS)/eco1.odb
+HANDOFF_TOP_RUN ?= $(ECO_SIGNOFF_OUT)
+HANDOFF_TOP_BASE_RUN ?= $(TOP_SIGNOFF_OUT)
+HANDOFF_TOP_ORIGIN ?= the routed top of release 1.0 (commit 94a6615) with ECO 1 (FRAME_FLIPS) applied
 HANDOFF_LANE_RESULTS ?= $(LANE_RESULTS)
 HANDOFF_LANE_VIEWS ?= $(ROUTED_VIEWS)
 HANDOFF_LANE_VIEWS_WORK ?= $(LANE_BUILD)/views
-HANDOFF_TOP_RUN ?= $(TOP_SIGNOFF_OUT)
 HANDOFF_LANE_RUN ?= $(LANE_SIGNOFF_OUT)
 
 # the kit gives these memories as abstracts only, so the GDS names them without a layout
@@ -22,7 +29,6 @@ HANDOFF_TOP_LIBS_slow = $(SLOW_CELL_LIBS) $(TOP_MACRO_LIBS)
 HANDOFF_TOP_LIBS_typ = $(TYPICAL_CELL_LIBS) $(TOP_MACRO_LIBS)
 HANDOFF_TOP_LIBS_fast = $(FAST_CELL_LIBS) $(TOP_MACRO_LIBS)
 HANDOFF_TOP_VIEWS = $(HANDOFF_WORK)/$(TOP)
-HANDOFF_TOP_ODB = $(HANDOFF_TOP_RESULTS)/6_final.odb
 HANDOFF_LANE_ODB = $(HANDOFF_LANE_RESULTS)/6_final.odb
 
 # parasitics of a corner: the sign-off run's, or else the views session's own extraction
@@ -59,7 +65,8 @@ handoff: $(HANDOFF_WORK)/check.txt
 # The names of the sources are kept, so that other runs or layouts named on the command line
 # are copied even when they are older than the hand-off.
 HANDOFF_INPUTS = $(HANDOFF_WORK)/inputs
-handoff_input_names = $(HANDOFF_SOURCES) $(HANDOFF_TOP_RUN) $(HANDOFF_LANE_RUN) $(HANDOFF_TOP_ODB) $(HANDOFF_LANE_ODB)
+handoff_input_names = $(HANDOFF_SOURCES) $(HANDOFF_TOP_RUN) $(HANDOFF_LANE_RUN) $(HANDOFF_TOP_BASE_RUN) \
+	$(HANDOFF_TOP_ODB) $(HANDOFF_LANE_ODB) $(HANDOFF_TOP_ORIGIN)
 $(HANDOFF_INPUTS): FORCE
 	@mkdir -p $(@D)
 	@echo "$(handoff_input_names)" | cmp -s - $@ || echo "$(handoff_input_names)" > $@
@@ -120,11 +127,15 @@ $(HANDOFF_WORK)/$(LANE).%.sdc: $(HANDOFF_LANE_ODB) $(call handoff_lane_spef,slow
 	rm -f $@
 	$(call handoff_sdc,$(LANE_CORNER_LIBS_slow),$(HANDOFF_LANE_ODB),$(call handoff_lane_spef,slow),constraints/$(LANE).$*.sdc,$@,$*)
 
-# manifest: every file with its size and checksum, the commit, and each level's run
+# manifest: every file with its size and checksum, the commit, each level's run and the run of
+# the layout that the top's ECO started from
 $(HANDOFF_DIR)/MANIFEST.json: $(HANDOFF_FILES) $(HANDOFF_TOP_RUN)/report.json $(HANDOFF_LANE_RUN)/report.json \
-		$(HANDOFF_COMMIT) scripts/handoff_manifest.py
+		$(if $(HANDOFF_TOP_BASE_RUN),$(HANDOFF_TOP_BASE_RUN)/report.json) $(HANDOFF_COMMIT) $(HANDOFF_INPUTS) \
+		scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --output $@.part --commit $(HANDOFF_COMMIT) \
 		--run $(TOP) $(HANDOFF_TOP_RUN) --run $(LANE) $(HANDOFF_LANE_RUN) \
+		$(if $(HANDOFF_TOP_BASE_RUN),--base-run $(TOP) $(HANDOFF_TOP_BASE_RUN)) \
+		$(if $(HANDOFF_TOP_ORIGIN),--origin $(TOP) "$(HANDOFF_TOP_ORIGIN)") \
 		$(foreach pair,$(HANDOFF_SOURCES),--file $(call handoff_name,$(pair)) $(call handoff_source,$(pair))) \
 		--sources $(TOP) $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_RESULTS)/6_final.def $(TOP_SDC) constraints/$(TOP).shift.sdc \
 		--sources $(LANE) $(HANDOFF_LANE_ODB) $(HANDOFF_LANE_RESULTS)/6_final.def constraints/$(LANE).func.sdc \

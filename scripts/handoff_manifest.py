@@ -46,11 +46,11 @@ def recorded(path, runs):
     # the runs that read this file, with the checksum each recorded
     found = []
     paths = {os.path.normpath(path), os.path.realpath(path)}
-    for level, run in runs.items():
+    for name, run in runs.items():
         for key, digest in run["inputs"].items():
             key = os.path.normpath(key)
             if any(candidate == key or candidate.endswith(os.sep + key) for candidate in paths):
-                found.append({"run": level, "sha256": digest})
+                found.append({"run": name, "sha256": digest})
     return found
 
 
@@ -58,10 +58,25 @@ def source(path, runs):
     if not os.path.isfile(path):
         raise SystemExit(f"manifest: source {path} is missing")
     entry = {"path": path, "sha256": sha256(path), "read_by": recorded(path, runs)}
-    for level, run in runs.items():
+    for name, run in runs.items():
         if os.path.realpath(path).startswith(os.path.realpath(run["folder"]) + os.sep):
-            entry["written_by"] = level
+            entry["written_by"] = name
     return entry
+
+
+def signoff_run(folder):
+    report_path = os.path.join(folder, "report.json")
+    if not os.path.isfile(report_path):
+        raise SystemExit(f"manifest: {report_path} is missing")
+    report = json.load(open(report_path))
+    record = {
+        "report": report_path,
+        "verdict": report.get("verdict"),
+        "name": report.get("name"),
+        "time": utc(os.path.getmtime(report_path)),
+        "sha256": sha256(report_path),
+    }
+    return record, report.get("inputs", {})
 
 
 def main():
@@ -71,6 +86,10 @@ def main():
     parser.add_argument("--commit", required=True, help="file with the commit and the count of changed paths")
     parser.add_argument("--run", nargs=2, action="append", required=True, metavar=("LEVEL", "FOLDER"),
                         help="a level and the folder of its sign-off run")
+    parser.add_argument("--base-run", nargs=2, action="append", default=[], metavar=("LEVEL", "FOLDER"),
+                        help="a level and the sign-off run of the layout that its ECO started from")
+    parser.add_argument("--origin", nargs=2, action="append", default=[], metavar=("LEVEL", "TEXT"),
+                        help="a level and what its layout is, when it is not built from the checkout alone")
     parser.add_argument("--file", nargs=2, action="append", required=True, metavar=("NAME", "SOURCE"),
                         help="a file of the hand-off and the file it was copied from")
     parser.add_argument("--sources", nargs="+", action="append", default=[], metavar="LEVEL FILE",
@@ -79,24 +98,27 @@ def main():
 
     head, changed = open(args.commit).read().split()
 
+    # each level's own run, and the run of the layout that an ECO started from
     runs = {}
+    summary = []
     levels = {}
-    for level, folder in args.run:
-        report_path = os.path.join(folder, "report.json")
-        if not os.path.isfile(report_path):
-            raise SystemExit(f"manifest: {report_path} is missing")
-        report = json.load(open(report_path))
-        runs[level] = {"folder": folder, "inputs": report.get("inputs", {})}
-        levels[level] = {
-            "signoff": {
-                "report": report_path,
-                "verdict": report.get("verdict"),
-                "name": report.get("name"),
-                "time": utc(os.path.getmtime(report_path)),
-                "sha256": sha256(report_path),
-            },
-            "def": os.path.join(folder, "layout", "final.def"),
-        }
+    for role, pairs in (("hand-off", args.run), ("base", args.base_run)):
+        for level, folder in pairs:
+            record, inputs = signoff_run(folder)
+            if record["name"] in runs:
+                raise SystemExit(f"manifest: the run {record['name']} is named twice")
+            runs[record["name"]] = {"folder": folder, "inputs": inputs}
+            summary.append({"name": record["name"], "level": level, "role": role, "verdict": record["verdict"]})
+            if role == "hand-off":
+                levels[level] = {"signoff": record, "def": os.path.join(folder, "layout", "final.def")}
+            elif level in levels:
+                levels[level]["base"] = record
+            else:
+                raise SystemExit(f"manifest: {level} has a base run but no run of its own")
+    for level, text in args.origin:
+        if level not in levels:
+            raise SystemExit(f"manifest: {level} has no run")
+        levels[level]["origin"] = text
 
     for group in args.sources:
         level, paths = group[0], group[1:]
@@ -127,6 +149,7 @@ def main():
         "commit": head,
         "dirty": int(changed) > 0,
         "written": utc(datetime.datetime.now().timestamp()),
+        "signoff_runs": summary,
         "levels": levels,
         "files": sorted(files, key=lambda entry: entry["name"]),
     }

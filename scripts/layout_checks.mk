@@ -1,12 +1,14 @@
-# final layouts of both levels, as their sign-off runs leave them
+# final layouts of both levels, as their sign-off runs leave them; LAYOUT_TOP_RUN names
+# another run of the top, such as an ECO's
+LAYOUT_TOP_RUN ?= $(TOP_SIGNOFF_OUT)
 LAYOUT_LANE_NETLIST ?= $(LANE_SIGNOFF_OUT)/layout/final.v
-LAYOUT_TOP_NETLIST ?= $(TOP_SIGNOFF_OUT)/layout/final.v
+LAYOUT_TOP_NETLIST ?= $(LAYOUT_TOP_RUN)/layout/final.v
 LAYOUT_LANE_DEF ?= $(LANE_SIGNOFF_OUT)/layout/final.def
-LAYOUT_TOP_DEF ?= $(TOP_SIGNOFF_OUT)/layout/final.def
+LAYOUT_TOP_DEF ?= $(LAYOUT_TOP_RUN)/layout/final.def
 LAYOUT_LANE_SPEF_SS ?= $(LANE_SIGNOFF_OUT)/parasitics/SS.spef
 LAYOUT_LANE_SPEF_FF ?= $(LANE_SIGNOFF_OUT)/parasitics/FF.spef
-LAYOUT_TOP_SPEF_SS ?= $(TOP_SIGNOFF_OUT)/parasitics/SS.spef
-LAYOUT_TOP_SPEF_FF ?= $(TOP_SIGNOFF_OUT)/parasitics/FF.spef
+LAYOUT_TOP_SPEF_SS ?= $(LAYOUT_TOP_RUN)/parasitics/SS.spef
+LAYOUT_TOP_SPEF_FF ?= $(LAYOUT_TOP_RUN)/parasitics/FF.spef
 LAYOUT_LANE_OUTLINE ?= $(LANE_BUILD)/outline.mk
 LAYOUT_LANE_LEF ?= $(ROUTED_VIEWS)/$(LANE).lef
 LAYOUT_SDC_func ?= constraints/$(TOP).func.sdc
@@ -187,10 +189,11 @@ layout-checks:
 	done; \
 	exit $$status
 
-# The documents generated from the layouts name the run that made them. A run of make signoff
-# from a clean checkout rebuilds those layouts exactly, so the documents must then match them.
-DOC_RUN_BUS_PLAN ?= built and signed off in the release run (run 14)
-DOC_RUN_BUDGETS ?= the layouts and sign-off runs of the release run (run 14)
+# The documents generated from the layouts name the run that made them. They describe the top
+# with ECO 1 applied, so make eco-doc-checks holds them to that layout, and make doc-checks
+# alone reads the release's top.
+DOC_RUN_BUS_PLAN ?= built and signed off in the release 1.1 run (run 16)
+DOC_RUN_BUDGETS ?= the layouts and sign-off runs of the release 1.1 run (run 16)
 .PHONY: doc-checks
 doc-checks:
 	@status=0; \

@@ -1,9 +1,15 @@
 #!/usr/bin/env bash
-# usage: scripts/sim_four_state.sh [FILE...], each FILE standing in for the design's file of its name
+# usage: scripts/sim_four_state.sh [FILE...], each FILE standing in for the design's file of its name;
+# FOUR_STATE_DESIGN names the design file and FOUR_STATE_WORK the folder of the runs
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-work=build/sim/four_state
+design=${FOUR_STATE_DESIGN:-designs/garut_ecc.json}
+work=${FOUR_STATE_WORK:-build/sim/four_state}
+if [ ! -s "$design" ]; then
+  echo "four-state: no design file $design" >&2
+  exit 1
+fi
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -14,14 +20,14 @@ for file in "$@"; do
   fi
 done
 
-python3 - "$work" "$@" <<'EOF'
+python3 - "$design" "$work" "$@" <<'EOF'
 import json
 import os
 import sys
 
-work = sys.argv[1]
-replacements = {os.path.basename(path): path for path in sys.argv[2:]}
-design = json.load(open("designs/garut_ecc.json"))
+design = json.load(open(sys.argv[1]))
+work = sys.argv[2]
+replacements = {os.path.basename(path): path for path in sys.argv[3:]}
 files = ["sim/macros/fakeram7_64x256.sv", "sim/macros/fakeram7_256x32.sv",
          "sim/macros/fakeregfile_64x64.sv", "sim/cells/ICGx1_ASAP7_75t_R.sv"]
 # the locator hold check binds inside the design, which the sign-off's bench may not do

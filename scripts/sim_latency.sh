@@ -1,16 +1,19 @@
 #!/usr/bin/env bash
 # usage: scripts/sim_latency.sh TOP_NETLIST LANE_NETLIST
 #        scripts/sim_latency.sh --rtl [FILE...], each FILE standing in for the design's file of its name
+# LATENCY_BENCH names the folder of the testbench and LATENCY_WORK the folder of the runs
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 run=${LATENCY_RUN:-+test=workload}
-bench="tb/garut_tb_pkg.sv tb/garut_tb_axil_master.sv tb/garut_tb_pass_through.sv tb/garut_ecc_tb.sv"
+bench_folder=${LATENCY_BENCH:-tb}
+bench=$(printf "$bench_folder/%s " garut_tb_pkg.sv garut_tb_axil_master.sv garut_tb_pass_through.sv garut_ecc_tb.sv)
+work_folder=${LATENCY_WORK:-build/sim/latency}
 macros="sim/macros/fakeram7_64x256.sv sim/macros/fakeram7_256x32.sv sim/macros/fakeregfile_64x64.sv"
 
 if [ "${1:-}" = "--rtl" ]; then
   shift
-  work=build/sim/latency/rtl
+  work=$work_folder/rtl
   rm -rf "$work"
   mkdir -p "$work"
   python3 scripts/sim_netlist.py taps --rtl --scope garut_latency_tb.bench.dut > "$work/taps.sv"
@@ -35,7 +38,7 @@ elif [ $# -eq 2 ]; then
       exit 1
     fi
   done
-  work=build/sim/latency/netlist
+  work=$work_folder/netlist
   rm -rf "$work"
   mkdir -p "$work"
   python3 scripts/sim_netlist.py taps --scope garut_latency_tb.bench.dut "$1" "$2" > "$work/taps.sv"
@@ -45,7 +48,7 @@ else
   echo "usage: $0 TOP_NETLIST LANE_NETLIST | --rtl" >&2
   exit 2
 fi
-printf '%s\n' $bench "$work/taps.sv" tb/garut_latency_tb.sv "$run" +period_ns=1 >> "$work/files.f"
+printf '%s\n' $bench "$work/taps.sv" "$bench_folder/garut_latency_tb.sv" "$run" +period_ns=1 >> "$work/files.f"
 
 make --no-print-directory -s -f tools/tools.mk -f scripts/sim.mk simulation \
   SIM_LIST="$work/files.f" SIM_TOP=garut_latency_tb SIM_LOG="$work/latency.log" || true

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: scripts/sim_scan_shift.sh TOP NETLIST [NETLIST...], the partition's netlist after the top's
+# usage: scripts/sim_scan_shift.sh TOP NETLIST [NETLIST...], the partition's netlist after the top's;
+# SCAN_SHIFT_WORK names the folder of the runs
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,7 +18,7 @@ for netlist in "${netlists[@]}"; do
   fi
 done
 
-work=build/sim/scan_shift/$top
+work=${SCAN_SHIFT_WORK:-build/sim/scan_shift}/$top
 rm -rf "$work"
 mkdir -p "$work"
 
