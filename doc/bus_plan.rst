@@ -252,10 +252,9 @@ cycles with the spare station unused.
 Pass-through. Both stations stand at the centre of the spine (stage 1 at y = 142.4 um and
 stage 2 at y = 113.0 um). All 264 wires cross each channel cut on M5 and M7, against 3,362
 usable tracks, and M7 carries 71% of the bus's length. The bus has 1,366 buffers and 528
-inverters, with +144 ps of setup and +39 ps of hold slack at the slow corner. Its first
-stations hold the design's least hold slack at the fast corner, +10.3 ps in the flat view,
-because their clock arrives about 33 ps after the mean arrival from which the input budget
-counts.
+inverters, with +144 ps of setup and +39 ps of hold slack at the slow corner. The design's
+least hold slack at the fast corner, +10.5 ps in the flat view, lies on scan inputs of the
+spine's registers, and the pass-through's stations are not among the twenty thinnest.
 
 Clocks. In the flat view the port registers see the clock at a mean of 442.8 ps at the top
 and 452.1 ps in the partitions, 9.2 ps apart, and the farthest, u_ingress.row_east_index, is

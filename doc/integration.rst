@@ -112,13 +112,13 @@ The budget assumes 3 mW for each 64x256 or 256x32 macro and 1.5 mW for each 1R1W
 =====================================  ==============  ==================================
 Figure                                 garut_row_lane  garut_ecc (partitions included)
 =====================================  ==============  ==================================
-Power                                  47.7 mW   232.5 mW
-Static IR drop, worst rail             0.40%      2.20%
+Power                                  47.7 mW         232.6 mW
+Static IR drop, worst rail             0.40%           2.20%
 =====================================  ==============  ==================================
 
-These figures come from the sign-off runs of the release run (run 14), with the activity
-of the testbench's workload run. The memories have typical views only, so both figures are
-estimates.
+These figures come from the sign-off runs of the release 1.1 run (run 16), the top's from the
+ECO'd top, with the activity of the testbench's workload run. The memories have typical views
+only, so both figures are estimates.
 
 Port budgets
 ============
@@ -131,9 +131,9 @@ with the worst slack achieved on each side of the boundary and in the flat timin
 levels, at the slow and the fast corner. The bus plan gives the stations, layers and repeaters
 of every bus between partitions and of the pass-through, beside its flat worst slack.
 
-Flat timing of both levels, from their final netlists and parasitics, gives +48.8 ps of
-setup slack at SS and +10.3 ps of hold slack at FF in functional mode (release run,
-``make flat-timing``).
+Flat timing of both levels, from their final netlists and parasitics, gives +45.6 ps of
+setup slack at SS and +10.5 ps of hold slack at FF in functional mode (release 1.1 run, the ECO'd
+top, ``make eco-layout-checks``).
 
 Pass-through bus
 ================
@@ -164,7 +164,9 @@ Hand-off views
 ==============
 
 The views are written from the final layouts of both levels, the same databases that their
-sign-off runs judged, into build/handoff/. ``make signoff`` ends by building them with ``make
+sign-off runs judged, into build/handoff/. The top is release 1.0's routed top with ECO 1
+(FRAME_FLIPS) applied, as the ECO's sign-off run (garut_ecc-eco1) judged it, and the partition
+is release 1.0's. ``make signoff`` ends by building them with ``make
 handoff``, which reads them back, and ``make check-handoff`` repeats the read-back alone.
 Nothing under build/ is kept in the repository.
 
@@ -234,8 +236,14 @@ format                  ``garut-ecc hand-off manifest 1``
 commit                  commit of the checkout (``git rev-parse HEAD``)
 dirty                   true if the checkout had changed or untracked files
 written                 time the manifest was written, UTC
+signoff_runs            every run that the hand-off rests on: name, level, verdict and role
+                        (``hand-off`` for the runs of the layouts handed off, ``base`` for the
+                        run of the layout that an ECO started from)
 levels.LEVEL.signoff    the level's sign-off run: report, verdict, name, time and sha256
 levels.LEVEL.def        the run's DEF, whose DIEAREA the check compares with the LEF
+levels.LEVEL.base       for a level changed by an ECO, the sign-off run of the layout it
+                        started from, in the form of ``signoff``
+levels.LEVEL.origin     for a level changed by an ECO, what the layout is
 levels.LEVEL.sources    database and constraints that the level's views were written from
 files                   one entry for each file of the hand-off, sorted by name
 files[].name            file name in build/handoff/
@@ -263,8 +271,10 @@ Item     Fails when
 =======  ===========================================================================================
 files    a listed file is missing or differs in size or checksum, or the folder holds an unlisted one
 views    a level lacks its LEF, pin order, netlist, a corner's Liberty or SPEF, or a mode's SDC
-runs     a run's report is missing or has changed, its verdict is neither PASS nor OPEN, or a file
-         that a run read differs from what that run recorded
+runs     a run's report is missing or has changed, its verdict is neither PASS nor OPEN, a file
+         that a run read differs from what that run recorded, an ECO's run read another DEF as
+         its start than the base run judged, a changed level has no origin, or signoff_runs
+         differs from the levels
 pins     the pin names and directions of the LEF, each Liberty, the netlist and each SPEF differ, or
          the supply pins of the LEF and the Liberty differ
 outline  the LEF SIZE differs from the DIEAREA of the run's DEF

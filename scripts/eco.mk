@@ -120,3 +120,11 @@ signoff-eco: eco
 eco-nets:
 	python3 scripts/eco_nets.py --start $(TOP_RESULTS)/6_final.def --final $(ECO_RESULTS)/6_final.def --list \
 		> $(ECO_BUILD)/nets.txt; status=$$?; sed -n '1,4p' $(ECO_BUILD)/nets.txt; exit $$status
+
+# picture of where the ECO put its cells, over the released top's cells and macros
+.PHONY: image-eco
+image-eco: $(ECO_RESULTS)/6_final.def flow/scripts/eco_picture.py
+	mkdir -p doc/images
+	$(or $(PYTHON_EXE),python3) flow/scripts/eco_picture.py --start $(TOP_RESULTS)/6_final.def \
+		--final $(ECO_RESULTS)/6_final.def --lef $(filter %_1x_220121a.lef,$(LANE_LEFS)) $(TOP_PICTURE_LEFS) $(ROUTED_VIEWS)/$(LANE).lef \
+		--output doc/images/$(ECO).png
