@@ -45,6 +45,9 @@ gates): 149 cells, 29 of them registers. The session then:
   back in.
 
 The session takes 20 s on 8 threads and gives the same DEF at every run (sha256 501385ee...).
+The new cells lie along the north rows of the spine, between the register interface in the
+west and egress, where the pull of their released pins put them (doc/images/garut_ecc_eco1.png,
+``make image-eco``).
 
 Nets rerouted
 =============
