@@ -152,9 +152,21 @@ figures there are not final. Overflow and DRC are empty until a run routes.
      - top: 3 gcell edges, 1 track each over the adjusted capacity
      - 0
      - 122,617 cells, IR 0.40% / 2.20%, 232.5 mW
+   * - 15
+     - d1c0642
+     - both, ECO
+     - full sign-off runs with --record of garut_row_lane, garut_ecc and garut_ecc-eco1, each
+       SIGNOFF PASS; ECO 1 on the routed top: 210 cells added, none moved, removed or resized,
+       373 nets rerouted
+     - +66.5 / +83.1 / +81.6
+     - 0
+     - +9.8 / +10.3 / +10.5
+     - no new overflow; the ECO's routes are incremental
+     - 0
+     - 122,705 cells with the ECO, IR 2.20%, 232.6 mW
 
 Records: 01_rtl_bench.rst, 02_mutants_front_end.rst, 03_mutants.rst, 04_lane_place.rst,
 05_top_place.rst, 06_lanes.rst, 07_lane_route.rst, 08_lane_signoff.rst, garut_ecc_signoff.rst
 (run 09), 10_own_checks.rst (the own checks on the layouts of runs 08 and 09) and
-11_final_signoff.rst with 11_signoff_verdicts.txt, 12_redecode_load.rst, 13_mutant_proofs.rst
-and 14_release.rst with 14_release_verdicts.txt. Where two levels share a row, the partition's figure comes first.
+11_final_signoff.rst with 11_signoff_verdicts.txt, 12_redecode_load.rst, 13_mutant_proofs.rst,
+14_release.rst with 14_release_verdicts.txt, and 15_eco1.rst. Where two levels share a row, the partition's figure comes first.
