@@ -36,6 +36,7 @@ module tb_row_lane;
   logic sched_first = 1'b0;
   logic sched_enable = 1'b0;
   logic status_done;
+  logic status_redecode_done;
   logic status_row_idle;
   logic cfg_valid = 1'b0;
   logic cfg_buffer = 1'b0;
@@ -78,6 +79,7 @@ module tb_row_lane;
   int errors = 0;
   int reports = 0;
   int done_pulses = 0;
+  int redecode_pulses = 0;
   int outputs = 0;
   int sent_cycle [2][LOCAL_ROWS];
   int latency_least = 1000;
@@ -119,6 +121,9 @@ module tb_row_lane;
     end
     if (rst_n && !resetting && status_done) begin
       done_pulses++;
+    end
+    if (rst_n && !resetting && status_redecode_done) begin
+      redecode_pulses++;
     end
   end
 
@@ -199,16 +204,17 @@ module tb_row_lane;
     sched_enable <= 1'($urandom);
   endtask
 
-  task automatic wait_done(input string what, output int cycles);
+  // a re-decode ends with status_redecode_done, every other command with status_done
+  task automatic wait_done(input string what, input bit redecode, output int cycles);
     int start;
     int pulses_seen;
     start = cycle;
-    pulses_seen = done_pulses;
-    while (done_pulses == pulses_seen) begin
+    pulses_seen = redecode ? redecode_pulses : done_pulses;
+    while ((redecode ? redecode_pulses : done_pulses) == pulses_seen) begin
       @(negedge clk);
       if (cycle - start > 2000) begin
         errors++;
-        $display("%s: no status_done", what);
+        $display("%s: no %s", what, redecode ? "status_redecode_done" : "status_done");
         break;
       end
     end
@@ -254,9 +260,9 @@ module tb_row_lane;
       end
     end
     command(COMMAND_CHECK, buffer, 1'b0);
-    wait_done("check", cycles);
+    wait_done("check", 1'b0, cycles);
     command(COMMAND_REDECODE, buffer, enable);
-    wait_done("re-decode", cycles);
+    wait_done("re-decode", 1'b1, cycles);
     decided_state[buffer] = enable;
     check_reports("re-decode");
     $display("re-decode of buffer %0d, enable %0d: %0d rows decoded again, done after %0d cycles", buffer, enable,
