@@ -234,6 +234,15 @@ clean-top:
 lanes-check:
 	THREADS=$(NUM_CORES) scripts/lanes_check.sh
 
+# the unit benches of the row decoder and partition, the min-sum slices and merge, and the top
+# with stub partitions
+unit-benches:
+	$(MAKE) -C tests/unit/lane all THREADS=$(NUM_CORES)
+	$(MAKE) -C tests/unit/slice all THREADS=$(NUM_CORES)
+	$(MAKE) -C tests/unit/top THREADS=$(NUM_CORES)
+
+.PHONY: unit-benches
+
 # every continuous-integration step, with a count of passed and failed steps
 ci:
 	scripts/ci.sh

@@ -41,6 +41,7 @@ eco_group() {
   step eco_sources make eco-sources
   step eco_function signoff_partial signoff/garut_ecc_eco1.toml --only lock,design,bench,coverage,mutants \
     -j "$threads" --out build/signoff/ci_eco_function
+  step unit_benches make NUM_CORES="$threads" unit-benches
 }
 
 flow_group() {
