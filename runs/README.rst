@@ -164,9 +164,22 @@ figures there are not final. Overflow and DRC are empty until a run routes.
      - no new overflow; the ECO's routes are incremental
      - 0
      - 122,705 cells with the ECO, IR 2.20%, 232.6 mW
+   * - 16
+     - e73a40a
+     - both, ECO
+     - release 1.1 run from a clean clone: SIGNOFF PASS with --release for garut_row_lane,
+       garut_ecc and garut_ecc-eco1, every own check of both tops passes, layouts of release
+       1.0 and of run 15's ECO byte for byte
+     - +66.5 / +83.1 / +81.6; flat +45.6
+     - 0
+     - +9.8 / +10.3 / +10.5; flat +10.5
+     - no new overflow
+     - 0
+     - 122,705 cells, IR 0.40% / 2.20%, 232.6 mW
 
 Records: 01_rtl_bench.rst, 02_mutants_front_end.rst, 03_mutants.rst, 04_lane_place.rst,
 05_top_place.rst, 06_lanes.rst, 07_lane_route.rst, 08_lane_signoff.rst, garut_ecc_signoff.rst
 (run 09), 10_own_checks.rst (the own checks on the layouts of runs 08 and 09) and
 11_final_signoff.rst with 11_signoff_verdicts.txt, 12_redecode_load.rst, 13_mutant_proofs.rst,
-14_release.rst with 14_release_verdicts.txt, and 15_eco1.rst. Where two levels share a row, the partition's figure comes first.
+14_release.rst with 14_release_verdicts.txt, 15_eco1.rst, and 16_release_1_1.rst with
+16_release_1_1_verdicts.txt. Where two levels share a row, the partition's figure comes first.

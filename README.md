@@ -18,137 +18,160 @@ in the east and its logic, flip-flops and bus repeaters between them. The green 
 the 264 pass-through wires on M7, which run from the north edge over the channel to their two
 stations in the spine and on to the south edge.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 94a6615 (tag v1.0). From a clean clone with an empty build folder, one
-`make signoff` with `signoff run --release` at both levels gave SIGNOFF PASS for garut_row_lane
-and for garut_ecc, and every own check of the layouts, the netlists, the hand-off views and the
-documents passed (runs/14_release.rst, 1 h 10 min of wall time). Both levels are signed off, and
-signoff/pending is empty. Later commits add the proofs of the surviving mutants
-(`make mutant-proofs`, run 13) and change documents and run records, and none changes an input of
-the sign-off runs.
+Releases are named by their commit; tags are not kept.
+
+Release 1.1 is commit e73a40a (ECO 1). It adds one read-only register, FRAME_FLIPS at 0x044,
+which gives the number of locations flipped over the last frame that left egress and the
+largest count in one row (interface description, Frame flips). The register was added by a
+functional ECO on the routed top of release 1.0: the RTL and bench of release 1.0 stay as they
+are, the change stands in eco/ as patches that make applies to a copy, and a scripted stage on
+the release's routed database places 210 new cells in free sites without moving, removing or
+resizing a released cell, and routes the 373 nets that the change touches or disturbs
+(runs/15_eco1.rst). The partition is release 1.0's. From a clean clone with an empty build
+folder, one `make signoff` with `signoff run --release` gave SIGNOFF PASS for garut_row_lane,
+for garut_ecc (release 1.0's top, rebuilt byte for byte) and for garut_ecc-eco1 (the ECO'd top,
+with its [frozen] check and goals), and every own check of both tops passed
+(runs/16_release_1_1.rst, 1 h 30 min of wall time). The hand-off is built from the ECO'd top.
+Later commits change documents, run records, the partition's unit bench and CI's steps, none of
+them an input of a sign-off run.
+
+Release 1.0 is commit 94a6615: both levels signed off (runs/14_release.rst).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, setup | 1.0 ns | partition +66.5 ps, top +83.1 ps; flat across both levels +48.8 ps | sign-off runs of both levels; make flat-timing |
-| Hold at every corner | 0 | partition +9.8 ps, top +10.3 ps; flat +10.3 ps | sign-off runs of both levels; make flat-timing |
+| Core clock at SS, 0.63 V, 100 C, setup | 1.0 ns | partition +66.5 ps, top +81.6 ps (release 1.0's top +83.1 ps); flat across both levels +45.6 ps | sign-off runs; make eco-layout-checks |
+| Hold at every corner | 0 | partition +9.8 ps, top +10.5 ps; flat +10.5 ps | sign-off runs; make eco-layout-checks |
 | Frame period at 32 lanes, one row in eight decoded again | at most 1,024 cycles | 977 cycles, 32 rows a frame decoded again | bench run workload, FIGURE frame_cycles and redecoded_rows |
-| Pass-through latency | exactly 2 cycles | 2 cycles | bench run workload; final netlists, make sim-latency |
-| Outer loop | at most 6 cycles | 6 cycles in all four partitions | final netlists, make sim-latency |
-| Static IR drop, partition / top | 0.5% / 2.5% | 0.40% / 2.20% | sign-off runs of both levels |
-| Power, top with partitions | none | 232.5 mW (estimate) | top sign-off run, workload activity |
+| Pass-through latency | exactly 2 cycles | 2 cycles | bench run workload; final netlists, make eco-sim-checks |
+| Outer loop | at most 6 cycles | 6 cycles in all four partitions | final netlists, make eco-sim-checks |
+| Static IR drop, partition / top | 0.5% / 2.5% | 0.40% / 2.20% | sign-off runs |
+| Power, top with partitions | none | 232.6 mW (estimate) | top sign-off run, workload activity |
 | Partition cells (planned 26,000) | 52,000 in the limits | 27,199 after synthesis, 34,145 placed | partition sign-off run |
-| Top cells (planned 16,000) | 32,000 in the limits | 13,909 after synthesis, 30,505 placed | top sign-off run |
-| Outline, partition / top | 17,770 / 92,700 um2 | 17,762 / 92,687 um2 (174.96 x 101.52, 362.88 x 255.42 um) | sign-off goals of both levels |
+| Top cells (planned 16,000) | 32,000 in the limits | 13,997 after synthesis, 30,715 placed (210 added by the ECO) | ECO sign-off run |
+| Outline, partition / top | 17,770 / 92,700 um2 | 17,762 / 92,687 um2 (174.96 x 101.52, 362.88 x 255.42 um) | sign-off goals |
 | Partition utilization at RTL freeze | 52% | 51.9% of the synthesized cells | outline script, make targets |
 | Channel between partitions | at most 12 um | 10.75 um | make targets |
-| SLVT share | at most 32% | partition 1.2%, top 7.8% | make targets |
-| Port-register skew across both levels | sign-off's bar, 50 ps at 1 GHz | 31.6 ps; top and partitions 9.4 ps apart (target 30 ps) | make targets |
-| Router violations, DRC | 0 | 0 and 0 at both levels | sign-off runs of both levels |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off runs of both levels |
-| Mutants caught, all / control | 85% / 70% | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 | sign-off runs of both levels |
+| SLVT share | at most 32% | partition 1.2%, top 7.9% | make targets |
+| Port-register skew across both levels | sign-off's bar, 50 ps at 1 GHz | 31.6 ps; top and partitions 9.2 ps apart (target 30 ps) | make targets |
+| Router violations, DRC | 0 | 0 and 0 at both levels | sign-off runs |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels, the patched RTL included | sign-off runs |
+| Mutants caught, all / control | 85% / 70% | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 | sign-off runs |
+| ECO: released cells moved, removed; cells added | 0, 0; at most 400 | 0, 0; 210 (none resized), 373 nets rerouted | ECO sign-off, frozen and goals |
 
-All figures come from the release run (runs/14_release.rst) on commit 94a6615. Figures that
-rest on the memories' typical-only views (paths through the macros, power, IR drop) are
+All figures come from the release 1.1 run (runs/16_release_1_1.rst) on commit e73a40a. Figures
+that rest on the memories' typical-only views (paths through the macros, power, IR drop) are
 estimates.
 
 ## Status
 
-Closed: both levels signed off from one clean `make signoff` (SIGNOFF PASS with `--release`),
-with flat timing of both levels, the targets that sign-off does not measure, the scan flush
-through all chains, the four-state runs, both fixed latencies, the hand-off views with their
-read-back check, and the bus plan, port budgets and pin order held to the release layouts
-(`make doc-checks`). The workload decodes 32 rows of every frame again at 977 cycles a frame.
-Of the six mutants that the bench does not catch, five are proved to change no port of their
-module (`make mutant-proofs`, runs/13_mutant_proofs.rst), and the sixth is listed below.
+Closed: both levels and the ECO'd top signed off from one clean `make signoff` (SIGNOFF PASS
+with `--release` for garut_row_lane, garut_ecc and garut_ecc-eco1), with flat timing of both
+levels, the targets that sign-off does not measure, the scan flush through all chains with the
+new registers on them, the four-state runs, both fixed latencies, the proofs of the surviving
+mutants, the hand-off views with their read-back check, and the bus plan, port budgets and pin
+order held to the ECO'd layout. The bench checks FRAME_FLIPS after every frame of six runs,
+across a core reset in mid-egress, after each reset and counter clear, and at the very edge that
+accepts a frame's last beat; ten wrong copies of the change are each failed by some run
+(`make eco-bench-negative`). The review entries R26 to R30 are closed.
 
-RTL freeze: commit bfd4acf, and the RTL has not changed since. At freeze the partition's
-outline is 174.96 x 101.52 um (17,762 um2), derived at 52% utilization from the synthesized
-cells counted as scan flops and the six macros. With a 10.75 um channel and a 50 um spine the
-die is 362.88 x 255.42 um (92,687 um2, 1.42 : 1).
+RTL freeze: commit bfd4acf, and the RTL of rtl/ has not changed since; release 1.1's change
+stands in eco/. At freeze the partition's outline is 174.96 x 101.52 um (17,762 um2), derived at
+52% utilization from the synthesized cells counted as scan flops and the six macros. With a
+10.75 um channel and a 50 um spine the die is 362.88 x 255.42 um (92,687 um2, 1.42 : 1).
 
 Open and known weaknesses, none of which sign-off fails:
 
-- Mutant top 99 survives. It changes the order in which the row flags write reports that
-  wait for the bank in the same cycles, and a miter shows the difference at frame 8, at the
-  top's ports only through the flag words of a frame that a core reset cancels. The interface
-  description leaves that order free and gives those words no result, so no bench run can
-  catch it without fixing an order that the specification does not. Partition 101's proof
-  assumes that the syndrome holds for one cycle after the locator starts, which the decoder's
-  timing gives but no assertion checks.
+- Mutant top 99 survives (number 25 in the ECO's configuration, whose new module moves the
+  numbering). It changes the order in which the row flags write reports that wait for the bank
+  in the same cycles, and a miter shows the difference at frame 8, at the top's ports only
+  through the flag words of a frame that a core reset cancels. The interface description
+  leaves that order free and gives those words no result, so no bench run can catch it without
+  fixing an order that the specification does not.
+- The check that holds partition 101's proof assumption (tb/garut_locator_hold_check.sv) runs in
+  the project's own simulations (the four-state runs of all twelve bench runs, the lane-count
+  runs, the unit decoder bench), not in sign-off's bench runs, whose design check bars a bench
+  that reaches inside the design.
 - At 64 lanes the row buffers set the frame period, and frames leave alternately about 680
   and 1,049 cycles apart (mean about 865), so the longest interval passes 1,024. The
   sign-off builds 32 lanes (977 cycles). 16 lanes give 1,553.
 - The workload's 32 rows a frame are all of one kind (first pass failed, stage symbol kept);
   rows whose stage symbol the outer code corrects are covered by random_load and redecode at
   6 or fewer a frame.
-- Hold at the fast corner is the thinnest margin, +10.3 ps at the pass-through's first
-  stations, whose clock arrives about 33 ps after the mean from which their input budget counts.
-- The port budgets leave the top's side of scan_in 41.2 ps short of its 650 ps at SS in
-  functional mode (flat +95.8 ps), and the merged broadcast 2.3 ps on the top's side.
-- The centre cut carries 1,210 wires, a fifth more than planned, 254 of them on M2.
+- Hold at the fast corner is the thinnest margin, +10.5 ps, at scan inputs of the merge's
+  registers in flat timing.
+- The port budgets leave the top's side of scan_in 49.2 ps short of its 650 ps at SS in
+  functional mode (flat +87.3 ps).
+- The centre cut carries 1,216 wires, a fifth more than planned, 254 of them on M2.
 - The top's scan chains run through the partitions first and end in the top's own flops, an
-  order the plan lists the other way round; scan_out then leaves from a top register.
+  order the plan lists the other way round; scan_out then leaves from a top register. The ECO's
+  29 registers lie in one chain of the top's own segment.
+- The ECO's detailed routing laid 111 released nets again that the change did not touch, as
+  neighbours of the new wires; sign-off times them all.
 - The memories have typical views only, and the GDS names them without a layout, which the
   chip's GDS must bring. The partition's timing views come from the views session's own
   extraction, about 8 ps more optimistic at the top than sign-off's extraction; flat timing
   uses sign-off's.
-- The top's power in runs/signoff.csv was written as the top's own recorded power plus four
-  times the partition's, as the top's power check adds them, because a release run may not
-  record and an `--only` run of the partition does not count as its full run.
 - The bench's derived frames differ between the simulators (Verilator drops a call whose
   result is unused), though each passes in both.
 
 ## Hand-off
 
-`make signoff` ends with `make handoff`, which writes build/handoff/ from the signed-off
-databases: the top's GDS with the partitions merged in, LEF, Liberty at the slow, typical and
-fast corners, netlists, SPEF and SDC of both levels, and MANIFEST.json with every file's size
-and checksum, the commit and the sign-off runs. It then reads the views back
+`make signoff` ends with `make handoff`, which writes build/handoff/ from the ECO'd top and the
+release's partition: the top's GDS with the partitions merged in, LEF, Liberty at the slow,
+typical and fast corners, netlists, SPEF and SDC of both levels, and MANIFEST.json with every
+file's size and checksum, the commit, the sign-off runs (the ECO's, the release top's it started
+from, and the partition's) and the top's origin. It then reads the views back
 (`make check-handoff`). The integration notes describe the views, the outline and pins, power,
 clocks, resets, scan, the pass-through and the budgets; doc/pin_order.rst, doc/budgets.rst and
-doc/bus_plan.rst are generated from the release layouts and checked against them.
+doc/bus_plan.rst are generated from the ECO'd layout and checked against it.
 
 ## Use
 
 The tools the project needs are the installed `signoff` command (the sign-off), Verilator,
 OpenROAD and OpenROAD-flow-scripts (in /opt/orfs), Yosys, Python 3.11 with pytest, numpy and
-KLayout's module (for the top's picture), and the synthesis, place-and-route, simulation and equivalence tools listed in
-[tools/README.rst](tools/README.rst).
+KLayout's module (for the top's picture), and the synthesis, place-and-route, simulation and
+equivalence tools listed in [tools/README.rst](tools/README.rst).
 
 The test command, which CI runs:
 
     make ci
 
 It runs the model's tests, checks that the cases regenerate, runs `signoff --only
-lock,design,bench,coverage,mutants` at both levels, the partition through placement with its flow and
-floorplan checks and equivalence, `signoff --early` at both levels, and the bench at 16, 32
-and 64 lanes with the workload's frame period at each, and ends with a count of passed and
-failed steps.
+lock,design,bench,coverage,mutants` for garut_row_lane, garut_ecc and the ECO's configuration
+(on the patched copy that `make eco-sources` makes), the partition through placement with its
+flow and floorplan checks and equivalence, `signoff --early` at both levels, the bench at 16, 32
+and 64 lanes with the workload's frame period at each, and the unit benches
+(`make unit-benches`), and ends with a count of passed and failed steps.
 
 The whole hand-off build, from a clean checkout, is
 
     make signoff
 
 It builds the partition from RTL to GDS with its views and runs its full sign-off, builds the
-top against those views and the partition's GDS and runs the top's full sign-off, and then runs
-the project's own checks of the final layouts (`make layout-checks`: flat timing, targets, bus
-plan) and netlists (`make sim-checks`: four-state runs, scan flush, fixed latencies), writes and
-reads back the hand-off views (`make handoff`), and holds the bus plan, the port budgets and the
-pin order in doc/ to the layouts (`make doc-checks`). `SIGNOFF_ARGS=--release` applies the
-release bars. The layout stages always run on 8 threads, because their results depend on the
-thread count. `make mutant-proofs` runs the proofs of the surviving mutants (about 4 minutes).
+top against those views and the partition's GDS, then runs the top's full sign-off beside the
+ECO (`make eco`: the patched RTL synthesized, the new cells placed and routed on the top's routed
+database, the GDS merged) and the ECO's sign-off (`make signoff-eco`). It then runs the
+project's own checks of both tops (`make layout-checks` and `eco-layout-checks`: flat timing,
+targets, bus plan; `make sim-checks` and `eco-sim-checks`: four-state runs, scan flush, fixed
+latencies), the proofs of the surviving mutants (`make mutant-proofs`), writes and reads back the
+hand-off views (`make handoff`), and holds the bus plan, the port budgets and the pin order in
+doc/ to the ECO'd layout (`make eco-doc-checks`). `SIGNOFF_ARGS=--release` applies the release
+bars. The layout stages and the ECO always run on 8 threads, because their results depend on
+the thread count.
 
 | Folder | Content |
 |---|---|
 | doc/ | specification, interface description, integration notes, review table, bus plan, port budgets, pin order |
-| rtl/ | SystemVerilog of both levels; sim/ holds the macro and clock-gate models |
+| rtl/ | SystemVerilog of both levels as released in 1.0; sim/ holds the macro and clock-gate models |
+| eco/ | release 1.1's change: patches to the RTL and the bench, and the cells that the ECO adds |
 | model/ | Python reference model; tests/model its tests, tests/cases the bench's cases |
 | tb/ | top-level testbench |
 | constraints/ | SDC by level and mode |
-| flow/, scripts/ | layout scripts and settings, project checks |
+| flow/, scripts/ | layout scripts and settings, the ECO's layout session, project checks |
 | signoff/ | sign-off configurations and the locked limits |
 | tools/ | everything that names the implementation tools |
 | runs/ | table and records of runs |
