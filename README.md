@@ -11,12 +11,13 @@ cycles.
 
 ![routed top level](doc/images/garut_ecc.png)
 
-The routed top level drawn from its GDS with the four partitions merged in, each partition
+The routed top level of release 1.1 drawn from its GDS with the four partitions merged in, each partition
 with its row-buffer SRAMs and register files along its outer edge and its cells by kind, and
 between the pairs the spine with its row-flag SRAMs in the west, its check-state register files
 in the east and its logic, flip-flops and bus repeaters between them. The green outline marks
 the 264 pass-through wires on M7, which run from the north edge over the channel to their two
-stations in the spine and on to the south edge.
+stations in the spine and on to the south edge. doc/images/garut_ecc_eco1.png marks where the
+ECO of release 1.1 put its cells.
 
 ## Releases
 
