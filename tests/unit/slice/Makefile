@@ -42,6 +42,7 @@ $(BUILD)/vectors_corrupt/posterior.hex: outer_reference.py
 outer: $(addprefix outer-,$(WIDTHS))
 
 $(BUILD)/outer_%/tb: $(RTL_SLICE) $(RTL_MERGE) tb_outer_decode.sv
+	mkdir -p $(BUILD)
 	verilator $(BENCH_FLAGS) +define+GARUT_LANES=$* -Mdir $(BUILD)/outer_$* -o tb --top-module tb_outer_decode \
 	  $(WAIVERS) $(sort $(RTL_SLICE) $(RTL_MERGE)) tb_outer_decode.sv > $(BUILD)/outer_$*.build.log 2>&1
 
@@ -51,6 +52,7 @@ outer-%: $(BUILD)/outer_%/tb $(BUILD)/vectors/posterior.hex
 
 # merge against the in-order fold
 $(BUILD)/merge/tb: $(RTL_MERGE) tb_merge.sv
+	mkdir -p $(BUILD)
 	verilator $(BENCH_FLAGS) -Mdir $(BUILD)/merge -o tb --top-module tb_merge \
 	  $(WAIVERS) $(RTL_MERGE) tb_merge.sv > $(BUILD)/merge.build.log 2>&1
 
