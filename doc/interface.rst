@@ -263,7 +263,7 @@ row_read_valid        1      in   egress read request
 row_read_index        6      in   local row
 row_read_buffer       1      in   row buffer
 row_out_valid         1      out  answer to a read, a fixed number of cycles later
-row_out_data          128     out  corrected row, row bits 32 to 159
+row_out_data          128    out  corrected row, row bits 32 to 159
 row_out_status        5      out  2:0 locations flipped, 3 failed, 4 decoded again
 report_valid          1      out  a row's record for the row flags
 report_index          6      out  local row

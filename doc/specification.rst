@@ -49,7 +49,7 @@ joins, in every block column c, the variable at position (j + S(l, c)) mod 64. T
     S(l, c) = (l * c) mod 64
 
 This is an array code. A 4-cycle needs (l1 - l2)(c1 - c2) = 0 mod 64 for two different layers
-and columns, which has no solution for |l1 - l2| <= 3 and |c1 - c2| <= 31, so the girth is at
+and columns, which has no solution for ``|l1 - l2| <= 3`` and ``|c1 - c2| <= 31``, so the girth is at
 least 6. The reference model checks this. Every layer's 64 checks add up to the all-ones row,
 so the rank is at most 253. The reference model computes it as 248, so 1,800 of the 2,048
 variables are free information positions. The encoder is not part of the block.
@@ -122,7 +122,7 @@ Layer l of iteration i, for every variable v of block column c and its check j i
 
 1. Phase 1. R_old is the message from the layer's stored state and v's stored edge sign
    (0 in iteration 0). Q = sat(L - R_old). The edge sign e is 1 when Q < 0 and the magnitude
-   is min(|Q|, 7). Q goes to the scratch region and e to the edge-sign memory.
+   is ``min(|Q|, 7)``. Q goes to the scratch region and e to the edge-sign memory.
 2. Fold. Each check folds its edges in ascending block column. It starts at min1 = min2 = 7,
    index = 0, sign = 0. For an edge of magnitude m in column c: if m < min1 then min2 = min1,
    min1 = m, index = c; else if m < min2 then min2 = m. sign ^= e. A partition folds its own 8
@@ -314,16 +314,16 @@ bits 12 n to 12 n + 11 as {sign, index, min2, min1} from bit 11 down.
 Outer loop
 ==========
 
-=====  ============================================  =========
-Cycle  Register                                      Level
-=====  ============================================  =========
-0      partial-minimum accumulator                   partition
-1      partial output port register                  partition
-2      merge input register                          top
+=====  ==============================================  =========
+Cycle  Register                                        Level
+=====  ==============================================  =========
+0      partial-minimum accumulator                     partition
+1      partial output port register                    partition
+2      merge input register                            top
 3      merged-state register (the merge is one cycle)  top
-4      broadcast output register                     top
-5      merged input port register, read by phase 2   partition
-=====  ============================================  =========
+4      broadcast output register                       top
+5      merged input port register, read by phase 2     partition
+=====  ==============================================  =========
 
 The sixth cycle of the limit is the one spare station for the whole round trip. The merged
 state reaches all four partitions in the same cycle. The check-state memory is written from
@@ -333,13 +333,13 @@ loop.
 Clocks, resets and modes
 ========================
 
-========  =================================================================  ======  =====
-Clock     Source                                                             Period  Mode
-========  =================================================================  ======  =====
-clk       port clk                                                           1.0 ns  func
-reg_clk   clock gate on clk, enable straight from port reg_clk_en             2.0 ns  func
-scan_clk  port clk                                                           10 ns   shift
-========  =================================================================  ======  =====
+========  =======================================================  ======  =====
+Clock     Source                                                   Period  Mode
+========  =======================================================  ======  =====
+clk       port clk                                                 1.0 ns  func
+reg_clk   clock gate on clk, enable straight from port reg_clk_en  2.0 ns  func
+scan_clk  port clk                                                 10 ns   shift
+========  =======================================================  ======  =====
 
 reg_clk_en is the register clock's phase at the boundary. The controller drives it high in
 every other core cycle, and reg_clk rises on the core edge that ends a cycle in which

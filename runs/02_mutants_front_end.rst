@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Mutants: the RTL as read for synthesis failed the bench
-=====================================================
+=======================================================
 
 Run: ``signoff run signoff/garut_ecc.toml --only mutants -j 8`` on commit c98d888.
 

@@ -1,6 +1,6 @@
-==============
+==================
 Mutants at the top
-==============
+==================
 
 Run: ``signoff run signoff/garut_ecc.toml --only mutants -j 8`` on commit 554334c, 595 s.
 
