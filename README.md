@@ -35,7 +35,7 @@ folder, one `make signoff` with `signoff run --release` gave SIGNOFF PASS for ga
 for garut_ecc (release 1.0's top, rebuilt byte for byte) and for garut_ecc-eco1 (the ECO'd top,
 with its [frozen] check and goals), and every own check of both tops passed
 (runs/16_release_1_1.rst, 1 h 30 min of wall time). The hand-off is built from the ECO'd top.
-Later commits change documents, run records, the partition's unit bench and CI's steps, none of
+Later commits change documents, run records, the unit benches and CI's steps, none of
 them an input of a sign-off run.
 
 Release 1.0 is commit 94a6615: both levels signed off (runs/14_release.rst).
