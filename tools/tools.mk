@@ -8,17 +8,18 @@ synthesize = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	$(GATESYN) tools/synth.tcl $(1) $(2) $(3) "$(4)" "$(5)" > $(2).log 2>&1 \
 	|| { tail -20 $(2).log; exit 1; }
 
-# place and route: the flow's make with its stages run by laypnr
+# place and route: the flow's make with its stages run by laypnr, in the layouts' folder
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-	GARUT_ROOT=$(CURDIR) GARUT_BUILD=$(CURDIR)/build \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(GARUT_BUILD_DIR)/$(1) \
+	GARUT_ROOT=$(CURDIR) GARUT_BUILD=$(CURDIR)/$(GARUT_BUILD_DIR) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$$(GARUT_DONT_USE)' \
-	-o $(CURDIR)/build/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
-	-o $(CURDIR)/build/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
+	-o $(CURDIR)/$(GARUT_BUILD_DIR)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
+	-o $(CURDIR)/$(GARUT_BUILD_DIR)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
 
-# a Tcl script in a layout session: $(call layout_script,SCRIPT,LOG)
-layout_script = $(LAYPNR) -exit -no_init -no_splash -threads $(NUM_CORES) $(1) > $(2) 2>&1 \
+# a Tcl script in a layout session, on NUM_CORES threads or the number given:
+# $(call layout_script,SCRIPT,LOG[,THREADS])
+layout_script = $(LAYPNR) -exit -no_init -no_splash -threads $(or $(3),$(NUM_CORES)) $(1) > $(2) 2>&1 \
 	|| { tail -30 $(2); exit 1; }
 
 # four-state simulation, compiled and run at once: $(call simulate,FILE LIST,TOP,SEED,LOG)
