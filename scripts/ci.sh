@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# runs every continuous-integration step in two parallel groups, goes on after a failure,
+# runs every continuous-integration step in three parallel groups, goes on after a failure,
 # and ends with a count
 set -u
 cd "$(dirname "$0")/.."

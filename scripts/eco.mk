@@ -75,8 +75,7 @@ eco-layout: $(ECO_CELLS_TCL)
 		GARUT_FAST_LIBS="$(FAST_CELL_LIBS) $(TOP_MACRO_LIBS) $(ROUTED_VIEWS)/$(LANE)_fast.lib" \
 		GARUT_START_ODB=$(ECO_START_ODB) GARUT_SDC=$(TOP_SDC) SIGNOFF_MODE=func GARUT_ECO_CELLS=$(ECO_CELLS_TCL) \
 		GARUT_WORK=$(ECO_RESULTS) GARUT_FILL_CELLS="$(ECO_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-			$(LAYPNR) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) flow/scripts/eco1_cells.tcl \
-			> $(ECO_RESULTS)/eco1.log 2>&1 || { tail -30 $(ECO_RESULTS)/eco1.log; exit 1; }; \
+			$(call layout_script,flow/scripts/eco1_cells.tcl,$(ECO_RESULTS)/eco1.log,$(LAYOUT_THREADS)); \
 		echo $$sum > $(ECO_RESULTS)/6_final.def.inputs; \
 	fi
 	@sed -n '/^cells added/p;/^largest/p;/^released nets/p;/^new nets/p' $(ECO_RESULTS)/eco1.txt
