@@ -4,6 +4,12 @@ NUM_CORES ?= 8
 # the layout stages always run at this thread count, since their results depend on it
 LAYOUT_THREADS = 8
 export FLOW_HOME
+# the folder of the layouts; the 1.1 GHz grade builds the same stages in a folder of its own
+# (scripts/grade.mk), with the period of clk in CLK_PERIOD for every stage and constraint
+GARUT_BUILD_DIR ?= build
+ifdef CLK_PERIOD
+export CLK_PERIOD
+endif
 
 include tools/tools.mk
 
@@ -17,11 +23,11 @@ EQUIVALENCE_LIBS = $(LANE_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 LANE_SIGNOFF ?= signoff/$(LANE).toml
 TOP_SIGNOFF ?= signoff/$(TOP).toml
-LANE_BUILD = build/$(LANE)
+LANE_BUILD = $(GARUT_BUILD_DIR)/$(LANE)
 LANE_RESULTS = $(LANE_BUILD)/results/asap7/$(LANE)/base
 LANE_NETLIST = $(LANE_BUILD)/synth/$(LANE).v
 LANE_SNAPSHOT = $(addprefix $(LANE_BUILD)/synth/rtl/,$(notdir $(LANE_RTL)))
-TOP_BUILD = build/$(TOP)
+TOP_BUILD = $(GARUT_BUILD_DIR)/$(TOP)
 TOP_NETLIST = $(TOP_BUILD)/synth/$(TOP).v
 TOP_SNAPSHOT = $(addprefix $(TOP_BUILD)/synth/rtl/,$(notdir $(LANE_RTL) $(TOP_RTL)))
 
@@ -50,10 +56,17 @@ $(LANE_NETLIST): $(LANE_RTL) constraints/$(LANE).func.sdc tools/synth.tcl
 	@grep -h "cells\|registers\|area\|slack" $(LANE_BUILD)/synth/results.txt
 
 # partition: outline at 52% utilization of the synthesized cells as scan flops, and macros
+# (a grade that keeps the release's outline takes its file, named by GARUT_OUTLINE_FROM)
+ifdef GARUT_OUTLINE_FROM
+$(LANE_BUILD)/outline.mk: $(GARUT_OUTLINE_FROM)
+	mkdir -p $(dir $@)
+	cmp -s $< $@ || cp $< $@
+else
 $(LANE_BUILD)/outline.mk: $(LANE_NETLIST) flow/scripts/outline.py
 	python3 flow/scripts/outline.py --netlist $(LANE_NETLIST) --lef $(LANE_LEFS) \
 		--utilization 0.52 --aspect 1.7416 --margin 1.08 --width-grid 0.432 --height-grid 0.54 \
 		--scan-twins --output $@
+endif
 
 $(LANE_RESULTS)/1_2_yosys.v: $(LANE_NETLIST)
 	mkdir -p $(LANE_RESULTS)
@@ -174,7 +187,7 @@ picture-lane: doc/images/$(LANE).png
 
 # partition: the full sign-off of the routed partition; SIGNOFF_ARGS=--record renews the
 # figures in runs/signoff.csv
-LANE_SIGNOFF_OUT = build/signoff/$(LANE)
+LANE_SIGNOFF_OUT ?= build/signoff/$(LANE)
 
 signoff-lane: $(LANE_RESULTS)/6_final.gds
 	mkdir -p $(dir $(LANE_SIGNOFF_OUT))
@@ -259,6 +272,8 @@ include scripts/eco_checks.mk
 include scripts/eco_signoff.mk
 # the hand-off takes the ECO'd top, so it reads the ECO's names
 include scripts/handoff.mk
+# the 1.1 GHz grade
+include scripts/grade.mk
 
 # Both levels from RTL to GDS with their sign-off runs, the ECO on the top's routed database
 # with its own sign-off run beside the top's, the project's own checks of both tops, the proofs

@@ -1,14 +1,23 @@
 # times in ps, capacitances in fF
 
 # clk
-create_clock -name clk -period 1000 [get_ports clk]
+# The period in ps is 1000 for release 1.1 and 909 for the 1.1 GHz grade. Sign-off's mode and the
+# flow's make give it as CLK_PERIOD; without it the period is release 1.1's. The neighbours'
+# delays below are in absolute time and stay the same in both.
+if {[info exists ::env(CLK_PERIOD)]} {
+  set clk_period $::env(CLK_PERIOD)
+} else {
+  set clk_period 1000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # reg_clk
 # The clock gate passes one clk pulse in two, so reg_clk rises with clk, stays high for
 # half a core cycle and low for one and a half: clk edges 1, 2 and 5. A divide-by-2 would
-# claim a high phase of a whole core cycle, which the gate never gives.
+# claim a high phase of a whole core cycle, which the gate never gives. The edge list follows
+# the period of clk: 2000 ps with a high phase of 500 ps, or 1818 ps with 454.5 ps.
 create_generated_clock -name reg_clk -source [get_ports clk] -edges {1 2 5} [get_pins u_clock_gate*/GCLK]
 set_clock_uncertainty -setup 30 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]

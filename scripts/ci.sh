@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# runs every continuous-integration step in three parallel groups, goes on after a failure,
+# runs every continuous-integration step in four parallel groups, goes on after a failure,
 # and ends with a count
 set -u
 cd "$(dirname "$0")/.."
@@ -38,10 +38,17 @@ function_group() {
 
 # the ECO's configuration: the release's RTL and bench with the patches of eco/ applied
 eco_group() {
-  step eco_sources make eco-sources
   step eco_function signoff_partial signoff/garut_ecc_eco1.toml --only lock,design,bench,coverage,mutants \
     -j "$threads" --out build/signoff/ci_eco_function
   step unit_benches make NUM_CORES="$threads" unit-benches
+}
+
+# the 1.1 GHz grade of both levels, on the same patched RTL and bench
+grade_group() {
+  step grade_lane_function signoff_partial signoff/garut_row_lane_g1100.toml --only lock,design,bench \
+    -j "$threads" --out build/signoff/ci_grade_lane_function
+  step grade_top_function signoff_partial signoff/garut_ecc_g1100.toml --only lock,design,bench \
+    -j "$threads" --out build/signoff/ci_grade_top_function
 }
 
 flow_group() {
@@ -57,6 +64,8 @@ flow_group() {
 
 step model python3 -m pytest -q tests/model
 step cases bash -c "python3 model/generate_cases.py && git diff --exit-code --stat -- tests/cases"
+# the patched sources, which the ECO's and the grade's groups read
+step eco_sources make eco-sources
 
 function_group &
 function_pid=$!
@@ -64,7 +73,9 @@ flow_group &
 flow_pid=$!
 eco_group &
 eco_pid=$!
-wait $function_pid $flow_pid $eco_pid
+grade_group &
+grade_pid=$!
+wait $function_pid $flow_pid $eco_pid $grade_pid
 
 echo
 while read -r verdict name seconds; do

@@ -58,6 +58,12 @@ export SCAN_NOT_LAST =
 # RTL connects them, and ends in the top's own flops, so that scan_out[k] leaves from a top
 # register beside the west edge rather than from the far partition
 export SCAN_HEAD = u_lane3/scan_out
+# At 909 ps each chain first passes one top flop beside its scan_in pin, on clk itself, so that
+# the port's input delay of 500 ps ends there and not at u_lane0's pin.
+ifeq ($(CLK_PERIOD),909)
+export SCAN_ENTRY = u_lane0/scan_in
+export SCAN_ENTRY_FLOPS = 1
+endif
 export SKIP_REPORT_METRICS = 1
 
 # clock tree

@@ -1,12 +1,12 @@
 TOP ?= garut_ecc
 LANE ?= garut_row_lane
-TOP_BUILD ?= build/$(TOP)
+TOP_BUILD ?= $(GARUT_BUILD_DIR)/$(TOP)
 TOP_NETLIST ?= $(TOP_BUILD)/synth/$(TOP).v
 TOP_SDC ?= constraints/$(TOP).func.sdc
 TOP_CONFIG = flow/$(TOP)/config.mk
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/$(TOP)/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/$(TOP)/base
-LANE_BUILD ?= build/$(LANE)
+LANE_BUILD ?= $(GARUT_BUILD_DIR)/$(LANE)
 LANE_RESULTS ?= $(LANE_BUILD)/results/asap7/$(LANE)/base
 # the partition's clock tree stands in the abstract once it is built
 LANE_ABSTRACT_ODB ?= $(firstword $(wildcard $(LANE_RESULTS)/4_cts.odb) $(LANE_RESULTS)/3_place.odb)
@@ -168,7 +168,7 @@ check-flow-top: $(TOP_RESULTS)/3_place.odb
 	@tail -1 $(TOP_BUILD)/check_flow.log
 
 # sign-off of the top; the partition's own run must have passed or be open for 'levels'
-TOP_SIGNOFF_OUT = build/signoff/$(TOP)
+TOP_SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_ONLY ?=
 signoff-top:
 	mkdir -p $(dir $(TOP_SIGNOFF_OUT))

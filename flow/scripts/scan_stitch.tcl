@@ -3,7 +3,10 @@
 # SDFH has QN alone, so every link inverts the shifted bit. Chain k starts at port
 # scan_in[k] and ends at port scan_out[k]. With SCAN_HEAD = INSTANCE/PIN it starts at that
 # instance's output PIN[k] instead, which then no longer drives scan_out[k], so that the
-# chain comes out of hardened blocks into the level's own flops.
+# chain comes out of hardened blocks into the level's own flops. With SCAN_ENTRY =
+# INSTANCE/PIN and SCAN_ENTRY_FLOPS = n, the n flops on the clock port's own net nearest to
+# port scan_in[k] form a head that the port feeds and that drives that instance's input PIN[k],
+# so that the port's input delay ends at a flop beside it; the rest of the chain is unchanged.
 
 namespace eval garut_stitch {
   variable band 5.4
@@ -128,6 +131,66 @@ namespace eval garut_stitch {
     return $net
   }
 
+  # the n flops clocked straight from the clock port, that is, not behind a clock gate,
+  # nearest to port scan_in[chain], for each chain in turn
+  proc entry_flops {block flops chains n} {
+    set clock_port [expr {[info exists ::env(SCAN_CLOCK_PORT)] ? $::env(SCAN_CLOCK_PORT) : "clk"}]
+    set clock_net [[$block findBTerm $clock_port] getNet]
+    set free {}
+    foreach flop $flops {
+      if {[[[lindex $flop 3] findITerm CLK] getNet] eq $clock_net} {
+        lappend free [lindex $flop 3]
+      }
+    }
+    set heads {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      set ranked {}
+      foreach inst $free {
+        lassign [$inst getLocation] x y
+        lappend ranked [list [expr {abs($x - $px) + abs($y - $py)}] [$inst getName] $inst]
+      }
+      set ranked [lsort -index 1 $ranked]
+      set ranked [lsort -integer -index 0 $ranked]
+      if {[llength $ranked] < $n} {
+        error "stitch: too few flops on $clock_port for the heads of the chains"
+      }
+      # the nearest first: it takes the port
+      set chosen [lmap entry [lrange $ranked 0 [expr {$n - 1}]] {lindex $entry 2}]
+      lappend heads $chosen
+      set free [lmap inst $free {if {[lsearch -exact $chosen $inst] >= 0} continue; set inst}]
+    }
+    return $heads
+  }
+
+  # the head of a chain: the port's net feeds its first flop, and its last drives the entry pin
+  proc stitch_entry {block entry chain members} {
+    lassign [split $entry /] name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "stitch: no instance $name"
+    }
+    set iterm [$inst findITerm "$pin\[$chain\]"]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "stitch: $name has no connected pin $pin\[$chain\]"
+    }
+    set previous [$iterm getNet]
+    $iterm disconnect
+    set link 0
+    foreach flop $members {
+      set si [$flop findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
+      }
+      $si connect $previous
+      set previous [net_of $block [$flop findITerm QN] "scan_entry_${chain}_[incr link]"]
+    }
+    $iterm connect $previous
+    puts "stitch: chain $chain, head of [llength $members] flops from scan_in\[$chain\] to $name/$pin\[$chain\]: [lmap flop $members {$flop getName}]"
+  }
+
   proc stitch {} {
     variable band
     set block [ord::get_db_block]
@@ -148,6 +211,17 @@ namespace eval garut_stitch {
     }
     set flops [lsort -integer -index 1 $flops]
     set flops [lsort -integer -index 0 $flops]
+
+    set entry [expr {[info exists ::env(SCAN_ENTRY)] ? $::env(SCAN_ENTRY) : ""}]
+    if {$entry ne ""} {
+      set heads [entry_flops $block $flops $chains $::env(SCAN_ENTRY_FLOPS)]
+      set taken [concat {*}$heads]
+      set flops [lmap flop $flops {if {[lsearch -exact $taken [lindex $flop 3]] >= 0} continue; set flop}]
+      for {set chain 0} {$chain < $chains} {incr chain} {
+        stitch_entry $block $entry $chain [lindex $heads $chain]
+      }
+    }
+
     set count [llength $flops]
     if {$count < $chains} {
       error "stitch: $count scan flops for $chains chains"
