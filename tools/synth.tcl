@@ -46,7 +46,12 @@ foreach box $blackboxes {
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+# registers named by pattern in GARUT_UNGATED keep a data enable
+if {[info exists ::env(GARUT_UNGATED)] && [llength $::env(GARUT_UNGATED)]} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -except $::env(GARUT_UNGATED)
+} else {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+}
 
 read_sdc -read_dir /opt/signoff $sdc
 synthesize -effort high -stages $out/stages
