@@ -222,11 +222,19 @@ early-lane: $(LANE_RESULTS)/3_place.def
 # top: synthesis with the partitions as black boxes
 synth-top: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(LANE_RTL) constraints/$(TOP).func.sdc tools/synth.tcl
+# registers of the top that keep a data enable in place of a clock gate, by name pattern
+TOP_UNGATED ?=
+TOP_SYNTH_SETTINGS = $(TOP_BUILD)/synth_settings
+$(TOP_SYNTH_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo "ungated: $(TOP_UNGATED)" | cmp -s - $@ || echo "ungated: $(TOP_UNGATED)" > $@
+
+$(TOP_NETLIST): $(TOP_RTL) $(LANE_RTL) constraints/$(TOP).func.sdc tools/synth.tcl $(TOP_SYNTH_SETTINGS)
 	rm -rf $(TOP_BUILD)/synth
 	mkdir -p $(TOP_BUILD)/synth/rtl
 	cp $(LANE_RTL) $(TOP_RTL) $(TOP_BUILD)/synth/rtl/
-	$(call synthesize,$(TOP),$(TOP_BUILD)/synth,constraints/$(TOP).func.sdc,$(TOP_SNAPSHOT),$(LANE))
+	GARUT_UNGATED="$(TOP_UNGATED)" \
+		$(call synthesize,$(TOP),$(TOP_BUILD)/synth,constraints/$(TOP).func.sdc,$(TOP_SNAPSHOT),$(LANE))
 	@grep -h "cells\|registers\|area\|slack" $(TOP_BUILD)/synth/results.txt
 
 early-top: $(TOP_NETLIST)

@@ -19,10 +19,15 @@ GRADE_VIEWS = $(GRADE_DIR)/$(TOP)/lane
 GRADE_LANE_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(LANE_RTL))
 GRADE_TOP_RTL = $(call rtl_files,$(ECO_SOURCE)/rtl/top)
 
+# Registers whose enable comes from m_axis_tready keep a data enable: a clock gate's enable is
+# checked at the gate, whose clock arrives about 160 ps before the registers', and needs 70 ps of
+# setup there, which the 379 ps left after the port's input delay could not give at 909 ps.
+GRADE_TOP_UNGATED = u_egress.m_axis_* u_egress.loaded_rows* u_egress.read_* u_egress.output_valid u_frame_flips.*
+
 # the release's targets with the grade's folder, period, sources and sign-off runs
-grade_make = $(MAKE) --no-print-directory GARUT_BUILD_DIR=$(GRADE_DIR) CLK_PERIOD=$(GRADE_PERIOD) \
+grade_make = $(MAKE) --no-print-directory GRADE_SUBMAKE=1 GARUT_BUILD_DIR=$(GRADE_DIR) CLK_PERIOD=$(GRADE_PERIOD) \
 	GARUT_OUTLINE_FROM=$(LANE_BUILD)/outline.mk \
-	LANE_RTL="$(GRADE_LANE_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
+	LANE_RTL="$(GRADE_LANE_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" TOP_UNGATED="$(GRADE_TOP_UNGATED)" \
 	LANE_SIGNOFF=$(GRADE_LANE_SIGNOFF) LANE_SIGNOFF_OUT=$(GRADE_LANE_SIGNOFF_OUT) \
 	TOP_SIGNOFF=$(GRADE_TOP_SIGNOFF) TOP_SIGNOFF_OUT=$(GRADE_TOP_SIGNOFF_OUT)
 
@@ -59,3 +64,23 @@ signoff-grade-top: grade-top
 
 grade: grade-views
 	$(MAKE) grade-top
+
+# The grade's hand-off beside release 1.1's: the same views from the grade's layouts and runs,
+# its constraints written at 909 ps, in build/handoff_g1100, with a read-back check of its own.
+# make handoff builds both sets; the grade's own sub-make builds its set alone.
+GRADE_HANDOFF_DIR = $(HANDOFF_DIR)_$(GRADE)
+GRADE_HANDOFF_WORK = $(HANDOFF_WORK)_$(GRADE)
+GRADE_ORIGIN = the 1.1 GHz grade: release 1.1's RTL with ECO 1's patch, laid out again at 909 ps in release 1.1's outline, pins and grid
+
+.PHONY: grade-handoff grade-check-handoff
+grade-handoff:
+	$(grade_make) handoff HANDOFF_DIR=$(GRADE_HANDOFF_DIR) HANDOFF_WORK=$(GRADE_HANDOFF_WORK) \
+		HANDOFF_TOP_RESULTS=$(GRADE_TOP_RESULTS) HANDOFF_TOP_ODB=$(GRADE_TOP_RESULTS)/6_final.odb \
+		HANDOFF_TOP_RUN=$(GRADE_TOP_SIGNOFF_OUT) HANDOFF_TOP_BASE_RUN= HANDOFF_TOP_ORIGIN="$(GRADE_ORIGIN)"
+
+grade-check-handoff:
+	$(grade_make) check-handoff HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
+
+ifneq ($(GRADE_SUBMAKE),1)
+handoff: grade-handoff
+endif
