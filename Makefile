@@ -284,17 +284,30 @@ include scripts/handoff.mk
 include scripts/grade.mk
 
 # Both levels from RTL to GDS with their sign-off runs, the ECO on the top's routed database
-# with its own sign-off run beside the top's, the project's own checks of both tops, the proofs
-# of the surviving mutants, the hand-off views of the ECO'd top, and the documents made from its
-# layout held against it. The partition's run comes first, since the check of levels reads it.
+# with its own sign-off run, and the 1.1 GHz grade of both levels beside them; then the
+# project's own checks of the three tops, the proofs of the surviving mutants, the hand-off
+# views of the ECO'd top and of the grade, and the documents made from their layouts held
+# against them. A partition's run comes before its top's, since the check of levels reads it.
 # Steps on the same line work in folders of their own and run side by side.
-signoff: signoff-lane
-	$(MAKE) views-lane
-	$(MAKE) gds-top
-	$(MAKE) -j 2 signoff-top signoff-eco
-	$(MAKE) -j 3 layout-checks sim-checks mutant-proofs
+signoff:
+	$(MAKE) -j 2 gds-lane grade-lane
+	$(MAKE) -j 2 signoff-front signoff-grade-front
+	$(MAKE) -j 3 signoff-top signoff-eco signoff-grade-top TOP_SIGNOFF_JOBS=5
+	$(MAKE) -j 5 layout-checks sim-checks mutant-proofs grade-layout-checks grade-sim-checks
 	$(MAKE) -j 2 eco-layout-checks eco-sim-checks
 	$(MAKE) handoff
-	$(MAKE) eco-doc-checks
+	$(MAKE) -j 2 eco-doc-checks grade-doc-checks
+
+# release 1.0's partition and top, and ECO 1 on the top
+.PHONY: signoff-front signoff-grade-front
+signoff-front: signoff-lane
+	$(MAKE) views-lane
+	$(MAKE) gds-top
+	$(MAKE) eco
+
+# the grade's partition with its run, its views, and the grade's top
+signoff-grade-front: signoff-grade-lane
+	$(MAKE) grade-views
+	$(MAKE) grade-top
 
 .PHONY: signoff

@@ -110,7 +110,7 @@ ECO_SIGNOFF_OUT = build/signoff/garut_ecc-eco1
 .PHONY: signoff-eco
 signoff-eco: eco
 	mkdir -p $(dir $(ECO_SIGNOFF_OUT))
-	signoff run $(ECO_SIGNOFF) -j 7 --out $(ECO_SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+	signoff run $(ECO_SIGNOFF) -j $(or $(TOP_SIGNOFF_JOBS),7) --out $(ECO_SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 		-D lane_views=$(TOP_VIEWS) $(SIGNOFF_ARGS) > $(ECO_SIGNOFF_OUT).log 2>&1; status=$$?; tail -3 $(ECO_SIGNOFF_OUT).log; exit $$status
 
 # the nets whose routing the ECO changed, against the release's final DEF; a released net that

@@ -19,10 +19,10 @@ GRADE_VIEWS = $(GRADE_DIR)/$(TOP)/lane
 GRADE_LANE_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(LANE_RTL))
 GRADE_TOP_RTL = $(call rtl_files,$(ECO_SOURCE)/rtl/top)
 
-# Registers whose enable comes from m_axis_tready keep a data enable: a clock gate's enable is
-# checked at the gate, whose clock arrives about 160 ps before the registers', and needs 70 ps of
-# setup there, which the 379 ps left after the port's input delay could not give at 909 ps.
-GRADE_TOP_UNGATED = u_egress.m_axis_* u_egress.loaded_rows* u_egress.read_* u_egress.output_valid u_frame_flips.*
+# Registers of the top that keep a data enable in place of a clock gate (none: with data enables
+# on the registers loaded from m_axis_tready, the top read +24.0 ps and flat timing -10.2 ps,
+# against +17.7 and +3.1 ps with clock gates, since that enable then fans out to 190 registers)
+GRADE_TOP_UNGATED =
 
 # the release's targets with the grade's folder, period, sources and sign-off runs
 grade_make = $(MAKE) --no-print-directory GRADE_SUBMAKE=1 GARUT_BUILD_DIR=$(GRADE_DIR) CLK_PERIOD=$(GRADE_PERIOD) \

@@ -64,6 +64,14 @@ ifeq ($(CLK_PERIOD),909)
 export SCAN_ENTRY = u_lane0/scan_in
 export SCAN_ENTRY_FLOPS = 1
 endif
+# At 909 ps FRAME_FLIPS's registers and clock gates are placed in the strip east of the
+# check-state memories, beside m_axis_tready, whose input delay leaves their enables 379 ps;
+# placed by pull alone they sat 267 um west of the pin.
+ifeq ($(CLK_PERIOD),909)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GARUT_ROOT)/flow/scripts/top_place_groups.tcl
+export TOP_GROUP_PATTERNS = u_frame_flips.*
+export TOP_GROUP_BOX = 352.5 103.7 361.8 151.7
+endif
 export SKIP_REPORT_METRICS = 1
 
 # clock tree

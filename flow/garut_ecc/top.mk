@@ -47,7 +47,8 @@ TOP_MACRO_FILES = flow/scripts/top_macro_place.tcl
 TOP_TAPCELL_FILES = flow/scripts/top_tapcell.tcl
 TOP_PDN_FILES = flow/scripts/top_pdn.tcl flow/scripts/top_post_pdn.tcl
 TOP_PLACE_FILES = flow/scripts/scan_stitch.tcl
-TOP_PLACE_SETTINGS = PLACE_DENSITY|GPL_[A-Z_]*|POST_GLOBAL_PLACE_TCL|SCAN_[A-Z_]*
+TOP_GROUP_FILES = flow/scripts/top_place_groups.tcl
+TOP_PLACE_SETTINGS = PLACE_DENSITY|GPL_[A-Z_]*|POST_GLOBAL_PLACE_TCL|SCAN_[A-Z_]*|PRE_GLOBAL_PLACE_SKIP_IO_TCL|TOP_GROUP_[A-Z_]*
 TOP_CTS_FILES = $(wildcard flow/scripts/top_cts*.tcl)
 TOP_CTS_SETTINGS = CTS_[A-Z_]*|SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|TOP_SDC_FILE|TOP_MEMORY_CLOCK_[A-Z]*|TOP_LANE_[A-Z_]*|TOP_HOLD_CELLS|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN
 TOP_GRT_FILES = $(wildcard flow/scripts/top_grt*.tcl)
@@ -67,7 +68,7 @@ restart = sums=$$(sha256sum $(2) && { grep -h '^export ' $(TOP_CONFIG) | grep -E
 		rm -f $(TOP_RESULTS)/$(1).odb; echo $$hash > $(TOP_RESULTS)/$(1).inputs; fi
 
 TOP_OLD_INPUTS = $(abspath $(TOP_VIEW_INPUTS) $(TOP_FLOORPLAN_FILES) $(TOP_MACRO_FILES) $(TOP_TAPCELL_FILES) \
-	$(TOP_PDN_FILES) $(TOP_PLACE_FILES) $(TOP_CTS_FILES) $(TOP_GRT_FILES) $(TOP_ROUTE_FILES) $(TOP_FINISH_FILES))
+	$(TOP_PDN_FILES) $(TOP_GROUP_FILES) $(TOP_PLACE_FILES) $(TOP_CTS_FILES) $(TOP_GRT_FILES) $(TOP_ROUTE_FILES) $(TOP_FINISH_FILES))
 
 top_flow = $(call orfs,$(TOP)) NUM_CORES=$(TOP_THREADS) GARUT_LANE_VIEWS=$(abspath $(TOP_VIEWS)) \
 	TOP_LANE_GDS='$(abspath $(TOP_LANE_GDS))' $(addprefix -o ,$(TOP_OLD_INPUTS))
@@ -116,7 +117,7 @@ top-inputs: lane-views $(TOP_NETLIST)
 	@$(call restart,2_2_floorplan_macro,$(TOP_MACRO_FILES))
 	@$(call restart,2_3_floorplan_tapcell,$(TOP_TAPCELL_FILES))
 	@$(call restart,2_4_floorplan_pdn,$(TOP_PDN_FILES))
-	@$(call restart,3_1_place_gp_skip_io,/dev/null,$(TOP_PLACE_SETTINGS))
+	@$(call restart,3_1_place_gp_skip_io,$(TOP_GROUP_FILES),$(TOP_PLACE_SETTINGS))
 	@$(call restart,3_3_place_gp,$(TOP_PLACE_FILES))
 	@$(call restart,4_1_cts,$(TOP_CTS_FILES) /dev/null,$(TOP_CTS_SETTINGS))
 	@$(call restart,5_1_grt,$(TOP_GRT_FILES) /dev/null,$(TOP_GRT_SETTINGS))
@@ -170,9 +171,10 @@ check-flow-top: $(TOP_RESULTS)/3_place.odb
 # sign-off of the top; the partition's own run must have passed or be open for 'levels'
 TOP_SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_ONLY ?=
+TOP_SIGNOFF_JOBS ?= 8
 signoff-top:
 	mkdir -p $(dir $(TOP_SIGNOFF_OUT))
-	signoff run $(TOP_SIGNOFF) -j 8 --out $(TOP_SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+	signoff run $(TOP_SIGNOFF) -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 		-D lane_views=$(TOP_VIEWS) $(SIGNOFF_ARGS) > $(TOP_SIGNOFF_OUT).log 2>&1; status=$$?; tail -3 $(TOP_SIGNOFF_OUT).log; exit $$status
 
 # picture of the top from its GDS with the partitions merged in: the cells of both levels by
