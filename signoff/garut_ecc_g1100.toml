@@ -415,10 +415,10 @@ name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace their plain twins after the floorplan and the chains are stitched after global placement; chain k runs from scan_in through chain k of every partition, as the RTL connects them, and ends in the top's own flops, which now drive scan_out in place of the last partition"
+reason = "scan flops replace their plain twins after the floorplan and the chains are stitched after global placement; chain k runs from scan_in through one top flop beside the pin, then through chain k of every partition, as the RTL connects them, and ends in the top's own flops, which drive scan_out; u_lane0's scan_in pins therefore carry a head flop's output where the RTL has the port, and are held at 0 here because the partition reads them only with scan_en at 1 (its own equivalence, with scan_en at 0, shows its outputs free of them)"
 
 [[coverage.exclude]]
 module = "garut_minsum_slice"
