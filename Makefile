@@ -282,20 +282,22 @@ include scripts/eco_signoff.mk
 include scripts/handoff.mk
 # the 1.1 GHz grade
 include scripts/grade.mk
+include scripts/grade_checks.mk
 
 # Both levels from RTL to GDS with their sign-off runs, the ECO on the top's routed database
 # with its own sign-off run, and the 1.1 GHz grade of both levels beside them; then the
 # project's own checks of the three tops, the proofs of the surviving mutants, the hand-off
 # views of the ECO'd top and of the grade, and the documents made from their layouts held
 # against them. A partition's run comes before its top's, since the check of levels reads it.
-# Steps on the same line work in folders of their own and run side by side.
+# Steps on the same line work in folders of their own and run side by side; the scan flushes
+# and latency runs share the simulator's cell models, so no two of them run at once.
 signoff:
 	$(MAKE) -j 2 gds-lane grade-lane
 	$(MAKE) -j 2 signoff-front signoff-grade-front
 	$(MAKE) -j 3 signoff-top signoff-eco signoff-grade-top TOP_SIGNOFF_JOBS=5
-	$(MAKE) -j 5 layout-checks sim-checks mutant-proofs grade-layout-checks grade-sim-checks
+	$(MAKE) -j 4 layout-checks sim-checks mutant-proofs grade-layout-checks
 	$(MAKE) -j 2 eco-layout-checks eco-sim-checks
-	$(MAKE) handoff
+	$(MAKE) -j 2 handoff grade-sim-checks
 	$(MAKE) -j 2 eco-doc-checks grade-doc-checks
 
 # release 1.0's partition and top, and ECO 1 on the top

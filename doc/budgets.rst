@@ -170,6 +170,99 @@ ps, on an inner path and not on this port. Input delays are read alike by both, 
 figures differ only by the choice of reference register. With OpenSTA's reading the output
 groups would sum to more than their flat slack.
 
+1.1 GHz grade
+=============
+
+The 1.1 GHz grade keeps the partition's ports and pins and lays out both levels again with clk
+at 909 ps. The partition's SDC then sets the top's share of the cycle per group, as the first
+table below gives, and the partition keeps the rest of the period. The figures are defined as
+above, with each group's own budget in place of 650 ps and the rest of the 909 ps period in
+place of 350 ps. They come from the grade's layouts and sign-off runs, and every session reads
+the constraints with CLK_PERIOD=909.
+
+.. tables of the g1100 grade written by scripts/budgets.py
+
+Figures from the layouts and sign-off runs garut_row_lane-g1100 and garut_ecc-g1100 of the 1.1
+GHz grade, in ps.
+
+Budgets of each port group, as the partition's SDC sets them:
+
+========  ====  =========  =====  ===========================  ===========
+Group     Pins  Direction  Clock  Given to the top, max / min  Kept inside
+========  ====  =========  =====  ===========================  ===========
+row_in    168   input      clk    630 / 0                      279
+row_read  8     input      clk    600 / 0                      309
+row_out   134   output     clk    640 / 0                      269
+report    40    output     clk    630 / 0                      279
+partial   195   output     clk    630 / 0                      279
+merged    196   input      clk    630 / 0                      279
+sched     9     input      clk    580 / 0                      329
+status    3     output     clk    580 / 0                      329
+cfg       19    input      clk    600 / 0                      309
+rst_n     1     input      clk    580 / 0                      329
+lane_id   2     input      clk    580 / 0                      329
+scan_en   1     input      clk    580 / 0                      329
+scan_in   8     input      clk    600 / 0                      309
+scan_out  8     output     clk    580 / 0                      329
+========  ====  =========  =====  ===========================  ===========
+
+Worst slack of each group, setup at SS and hold at FF, and the range of flat less inside and
+outside, pin by pin:
+
+========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
+Group     Setup inside  Setup outside  Setup flat  Setup flat less sum  Hold inside  Hold outside  Hold flat  Hold flat less sum
+========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
+row_in    +24.4         +23.8          +127.6      +7.0 to +39.9        +11.1        +12.4         +43.7      +11.2 to +31.8
+row_read  +90.6         +369.0         +489.4      +14.4 to +29.8       +14.1        +14.6         +43.8      +14.8 to +18.6
+row_out   +53.2         +30.2          +98.5       -10.2 to +14.7       +28.1        +23.3         +49.1      -6.6 to +0.8
+report    +39.5         +25.3          +101.6      -12.7 to +14.3       +31.8        +30.0         +69.9      -8.2 to +1.0
+partial   +54.5         +67.2          +135.1      -10.9 to +15.4       +27.9        +18.4         +46.1      -10.6 to +1.2
+merged    +24.4         +32.7          +127.0      +17.9 to +45.8       +10.9        +12.6         +43.6      +8.5 to +28.4
+sched     +96.8         +97.0          +247.3      +19.9 to +43.3       +15.6        +28.0         +64.5      +10.1 to +19.4
+status    +89.5         +208.1         +320.6      -28.0 to +10.2       +33.7        +29.3         +58.4      -7.5 to -1.0
+cfg       +74.6         +53.9          +168.3      +19.4 to +33.4       +15.0        +31.7         +65.2      +14.5 to +23.8
+rst_n     +94.7         +135.9         +263.3      +24.2 to +35.4       +19.7        +20.6         +57.8      +17.2 to +18.3
+lane_id   +104.6        none           none        none                 +16.3        none          none       none
+scan_en   none          none           none        none                 none         none          none       none
+scan_in   +71.3         -16.4          +136.5      +30.8 to +55.5       +12.1        +92.2         +120.1     +6.5 to +17.5
+scan_out  +61.8         +37.0          +136.5      -11.4 to +11.7       +41.5        +32.7         +73.7      -8.1 to -0.4
+========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
+
+Reference pin of each corner, and its clock arrival late / early in each partition of the flat
+design:
+
+======  ===================================================  =============  =============  =============  =============
+Corner  Reference pin                                        u_lane0        u_lane1        u_lane2        u_lane3
+======  ===================================================  =============  =============  =============  =============
+SS      cfg_buffer_q$_DFF_P_/CLK                             430.0 / 356.4  432.6 / 358.4  429.5 / 356.0  432.8 / 358.5
+FF      u_row_decoder.u_chien.chunk_entry[17]$_DFFE_PP_/CLK  247.0 / 205.8  249.6 / 208.0  246.5 / 205.4  249.7 / 208.0
+======  ===================================================  =============  =============  =============  =============
+
+.. end of the tables of the g1100 grade written by scripts/budgets.py
+
+Findings of the grade
+---------------------
+
+Every flat figure of the grade is positive. The least flat setup slack is on row_out (+98.5 ps
+at u_lane0/row_out_data[90]) and report (+101.6 ps at u_lane1/report_valid), and the least flat
+hold on merged and row_in (+43.6 and +43.7 ps).
+
+Inside, the partition's side is the tight one for row_in and merged, +24.4 ps each at SS
+(row_in_data[38] and merged_data[147]) with 279 ps kept, then report (+39.5 ps), row_out (+53.2
+ps) and partial (+54.5 ps). Inside hold is thinnest on merged and row_in (+10.9 and +11.1 ps).
+
+Outside, the top's side keeps +23.8 ps on row_in (u_lane1/row_in_data[147]), +25.3 ps on
+report, +30.2 ps on row_out and +32.7 ps on merged. Only scan_in is negative, -16.4 ps at
+u_lane3/scan_in[4] and -5.0 ps at u_lane2/scan_in[1]. These are hops from the previous
+partition's scan_out, whose arrival includes that partition's clock-to-output, and they read
++136.5 ps flat. u_lane0's scan_in now comes from the head flop of each chain, and the port's
+input delay of 500 ps ends at that flop, which the flat timing report shows at +5.2 ps (from
+scan_in[7]).
+
+The report group is judged by its flat figure, +101.6 ps, since its worst inside and outside
+figures lie on different pins and the layout session reads its output delays more harshly than
+sign-off does. Pin by pin, flat less inside and outside spans -12.7 to +14.3 ps.
+
 Making the tables
 =================
 
@@ -181,3 +274,8 @@ the tables of this document instead. The sessions read the final netlists and SP
 the sign-off runs of both levels, the partition's routed views and both levels' functional
 SDC, and BUDGETS_RUN names the run that made the layouts. The flat session of a corner reads
 the name of the reference register from the partition's session of that corner.
+
+``make grade-budgets`` runs the same sessions on the grade's layouts with CLK_PERIOD=909 and
+fails when the grade's tables differ from them, or when the sessions timed clk at another
+period. ``make grade-doc-update`` rewrites the grade's tables, between the markers that name the
+grade.

@@ -31,8 +31,13 @@ GROUPS = (
     ("scan_out", "scan_out"),
 )
 
-BEGIN = ".. tables written by scripts/budgets.py"
-END = ".. end of the tables written by scripts/budgets.py"
+
+def markers(grade):
+    # a grade's tables stand beside the release's, between comments that carry its name
+    if grade:
+        return (f".. tables of the {grade} grade written by scripts/budgets.py",
+                f".. end of the tables of the {grade} grade written by scripts/budgets.py")
+    return ".. tables written by scripts/budgets.py", ".. end of the tables written by scripts/budgets.py"
 
 
 def number(text):
@@ -168,11 +173,16 @@ def main():
     mode = parser.add_mutually_exclusive_group(required=True)
     mode.add_argument("--update", help="document whose tables are replaced")
     mode.add_argument("--check", help="document whose tables must equal those written")
+    parser.add_argument("--grade", help="a speed grade, whose tables stand in a part of the document named for it")
+    parser.add_argument("--period", type=float, help="the period of clk in ps that the sessions must have timed")
     args = parser.parse_args()
+    begin_marker, end_marker = markers(args.grade)
 
     tables = {(view, corner): read_table(os.path.join(args.tables, f"{view}_{corner}.tsv"))
               for view in VIEWS for corner in CORNERS}
     ports, periods, references = read_inside(tables)
+    if args.period is not None and periods.get("clk") != args.period:
+        sys.exit(f"budgets: FAIL, the sessions timed clk at {periods.get('clk')} ps, not {args.period:g}")
     outside = outside_figures(tables, ports, periods)
     flat = flat_figures(tables)
 
@@ -223,7 +233,7 @@ def main():
         reference_rows.append([corner, references[corner]]
                               + [f"{arrivals[lane][0]:.1f} / {arrivals[lane][1]:.1f}" for lane in LANES])
 
-    lines = [BEGIN, ""] + textwrap.wrap(f"Figures from {args.run}, in ps.", 95) + [
+    lines = [begin_marker, ""] + textwrap.wrap(f"Figures from {args.run}, in ps.", 95) + [
         "",
         "Budgets of each port group, as the partition's SDC sets them:",
         "",
@@ -238,7 +248,7 @@ def main():
         "Reference pin of each corner, and its clock arrival late / early in each partition of the flat design:",
         95) + [""]
     lines += table(["Corner", "Reference pin"] + list(LANES), reference_rows)
-    lines += ["", END]
+    lines += ["", end_marker]
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -250,15 +260,15 @@ def main():
     if not os.path.exists(document):
         sys.exit(f"budgets: {document} is missing")
     text = open(document).read()
-    begin = text.find(BEGIN)
-    end = text.find(END)
+    begin = text.find(begin_marker)
+    end = text.find(end_marker, max(begin, 0))
     if begin < 0 or end < 0:
         sys.exit(f"budgets: {document} has no part written by this script")
-    committed = text[begin:end + len(END)]
+    committed = text[begin:end + len(end_marker)]
     written = "\n".join(lines)
     if args.update:
         with open(document, "w") as handle:
-            handle.write(text[:begin] + written + text[end + len(END):])
+            handle.write(text[:begin] + written + text[end + len(end_marker):])
         print(f"budgets: tables of {document} replaced")
         return 0
     if committed != written:

@@ -805,6 +805,7 @@ def main():
     parser.add_argument("--output", required=True, help="file for the tables")
     parser.add_argument("--update", help="document whose generated part is replaced by the tables")
     parser.add_argument("--check", help="document whose generated part must equal the tables")
+    parser.add_argument("--grade", help="a speed grade, whose tables stand in a part of the document named for it")
     args = parser.parse_args()
 
     for path in [args.def_file, args.pins] + args.lef + ([args.guides] if args.guides else []):
@@ -906,7 +907,8 @@ def main():
     run = args.run or run_name(args, args.def_file)
     text = (f"{mark}Figures from the {args.stage} top, {run}. Crossings come from {source}, and slack from a "
             f"session with {timing}.")
-    lines = [".. tables written by scripts/bus_plan.py", ""] + textwrap.wrap(text, 95) + [
+    begin, end = markers(args.grade)
+    lines = [begin, ""] + textwrap.wrap(text, 95) + [
         "",
         "Buses, with the worst setup and hold slack at the slow corner over every pin of each bus:",
         "",
@@ -918,14 +920,14 @@ def main():
     lines += ["", f"Tracks at the cuts, with {100 * USABLE_SHARE:.0f}% of the free tracks counted usable:", ""]
     lines += table(["Cut", "Position (um)", "Layers", "Wires on them", "Free tracks", "Usable", "Used",
                     "Wires on other layers"], track_rows)
-    lines += ["", ".. end of the tables written by scripts/bus_plan.py"]
+    lines += ["", end]
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     if args.update:
         update(args.update, lines)
     if args.check:
-        faults += stale(args.check, lines)
+        faults += stale(args.check, lines, "make grade-doc-update" if args.grade else "make bus-plan BUS_PLAN_UPDATE=1")
 
     stage = "routed" if routed else "global-routed" if guided else "placed"
     print(f"bus_plan: {len(bits)} bus bits in {len(groups)} groups, {stage} design")
@@ -943,10 +945,18 @@ def place(points, units):
     return f"({micron(statistics.median(xs), units)}, {micron(statistics.median(ys), units)})"
 
 
-def stale(path, lines):
+def markers(grade):
+    # a grade's tables stand beside the release's, between comments that carry its name
+    if grade:
+        return (f".. tables of the {grade} grade written by scripts/bus_plan.py",
+                f".. end of the tables of the {grade} grade written by scripts/bus_plan.py")
+    return ".. tables written by scripts/bus_plan.py", ".. end of the tables written by scripts/bus_plan.py"
+
+
+def stale(path, lines, remedy):
     text = open(path).read()
     begin = text.find(lines[0])
-    end = text.find(lines[-1])
+    end = text.find(lines[-1], max(begin, 0))
     if begin < 0 or end < 0:
         return [f"{path} has no part written by this script"]
     written = text[begin:end + len(lines[-1])].split("\n")
@@ -955,13 +965,13 @@ def stale(path, lines):
         return []
     for line in list(difflib.unified_diff(written, lines, path, "layout", n=0, lineterm=""))[:12]:
         print(f"bus_plan: {line}")
-    return [f"{path} differs from the layout; make bus-plan BUS_PLAN_UPDATE=1 rewrites it"]
+    return [f"{path} differs from the layout; {remedy} rewrites it"]
 
 
 def update(path, lines):
     text = open(path).read()
     begin = text.find(lines[0])
-    end = text.find(lines[-1])
+    end = text.find(lines[-1], max(begin, 0))
     if begin < 0 or end < 0:
         sys.exit(f"bus_plan: {path} has no part written by this script")
     text = text[:begin] + "\n".join(lines) + text[end + len(lines[-1]):]

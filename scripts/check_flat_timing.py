@@ -10,12 +10,17 @@ HEADER = re.compile(r"^flat timing of \S+ and its partitions, corner (\S+), mode
 END = "end of the flat timing report"
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 FIGURES = (("worst slack", NUMBER + " ps"), ("total negative slack", NUMBER + " ps"), ("violating endpoints", r"(\d+)"))
+SECTION = re.compile(r"^(setup|hold), worst (endpoints|paths)$")
+EDGE = re.compile(NUMBER + r"\s+clock (\S+) \((rise|fall) edge\)$")
 
 
 def read_report(path):
+    # the figures, and the launch and capture edges of each of the worst setup paths
     header = None
     complete = False
     lines = {}
+    section = None
+    edges = []
     for line in open(path):
         text = line.strip()
         match = HEADER.match(text)
@@ -23,11 +28,41 @@ def read_report(path):
             header = match.groups()
         elif text == END:
             complete = True
+        elif SECTION.match(text):
+            section = text
+        elif text.startswith("Startpoint:") and section == "setup, worst paths":
+            edges.append([])
+        elif section == "setup, worst paths" and edges and EDGE.search(text):
+            time, clock, direction = EDGE.search(text).groups()
+            edges[-1].append((clock, direction, float(time)))
         for kind in KINDS:
             for figure, _ in FIGURES:
                 if text.startswith(f"{kind} {figure} ") and (kind, figure) not in lines:
                     lines[(kind, figure)] = text[len(kind) + len(figure) + 2:]
-    return header, complete, lines
+    return header, complete, lines, edges
+
+
+def judge_period(edges, periods):
+    # Each setup path launched by a rising edge of a clock at 0 and captured by the same clock
+    # must be captured one period later, so that a report timed at another period fails.
+    faults = []
+    seen = {}
+    for path in edges:
+        if len(path) != 2:
+            faults.append(f"a setup path with {len(path)} clock edges")
+            continue
+        (launch, launch_edge, launch_time), (capture, capture_edge, capture_time) = path
+        if launch != capture or launch not in periods or launch_time != 0 or \
+                (launch_edge, capture_edge) != ("rise", "rise"):
+            continue
+        seen.setdefault(launch, set()).add(capture_time)
+        if abs(capture_time - periods[launch]) > 0.05:
+            faults.append(f"{launch} captured at {capture_time:.1f} ps, not {periods[launch]:.1f}")
+    if not seen:
+        faults.append(f"no setup path from a clock of {', '.join(sorted(periods))} to itself")
+    measured = ", ".join(f"{clock} {' and '.join(f'{time:.1f}' for time in sorted(times))} ps"
+                         for clock, times in sorted(seen.items()))
+    return measured, sorted(set(faults))
 
 
 def judge(kind, lines):
@@ -66,19 +101,33 @@ def judge(kind, lines):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+", help="one report of the flat timing for each corner and mode")
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK=PS",
+                        help="period that the setup paths of a clock must show; given for each clock")
     args = parser.parse_args()
+
+    periods = {}
+    for text in args.period:
+        match = re.fullmatch(r"(\w+)=" + NUMBER, text)
+        if match is None:
+            parser.error(f"--period {text} is not CLOCK=PS")
+        periods[match.group(1)] = float(match.group(2))
 
     failed = False
     for path in args.reports:
         name = os.path.splitext(os.path.basename(path))[0].replace("_", " ")
         if not os.path.exists(path):
-            for kind in KINDS:
+            for kind in KINDS + (("period",) if periods else ()):
                 print(f"{name} {kind}: report {path} is missing  FAIL")
             failed = True
             continue
-        header, complete, lines = read_report(path)
+        header, complete, lines, edges = read_report(path)
         if header is not None:
             name = " ".join(header)
+        if periods:
+            measured, faults = judge_period(edges, periods)
+            verdict = "FAIL (" + "; ".join(faults) + ")" if faults else "PASS"
+            print(f"{name} period: {measured or 'no figures'}  {verdict}")
+            failed = failed or bool(faults)
         for kind in KINDS:
             measured, faults = judge(kind, lines)
             if header is None:

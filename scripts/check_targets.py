@@ -7,6 +7,7 @@ import statistics
 import sys
 
 from bus_plan import LANES, PHYSICAL, read_def, read_lef
+import sim_netlist
 
 SLVT_SHARE_MAX = 32.0
 UTILIZATION = 52.0
@@ -16,9 +17,10 @@ CHANNEL_MAX_UM = 12.0
 # whichever is more, taken here on late arrivals across both levels
 PORT_SKEW_SHARE = 0.05
 PORT_SKEW_FLOOR_PS = 30.0
-CLOCK_PERIODS_PS = {"clk": 1000.0, "reg_clk": 2000.0}
+CLOCK_PERIOD_PS = 1000.0
 # the top's tree is balanced against the partitions' own port registers
 INSERTION_MAX_PS = 30.0
+TARGETS = ("slvt", "utilization", "channels", "clock", "layers", "scan-entry")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 LEVELS = {
     "garut_row_lane": {"signal_top": "M6", "supply_layers": None},
@@ -152,7 +154,7 @@ def read_clock(path):
     return header, rows
 
 
-def check_clock(report, path):
+def check_clock(report, path, clock_period):
     skew_limit = (f"{PORT_SKEW_SHARE * 100:.0f}% of the period or {PORT_SKEW_FLOOR_PS:.0f} ps "
                   "from the mean, whichever is more")
     insertion_limit = f"means within {INSERTION_MAX_PS:.0f} ps"
@@ -176,14 +178,16 @@ def check_clock(report, path):
             report.missing(target, "garut_ecc", limit, reason)
         return
 
+    # reg_clk rises on every other edge of clk
+    periods = {"clk": clock_period, "reg_clk": 2 * clock_period}
     worst = None
     worst_text = ""
     passed = True
     for clock in sorted({row["clock"] for row in rows}):
-        if clock not in CLOCK_PERIODS_PS:
+        if clock not in periods:
             report.missing(targets[0][0], "garut_ecc", skew_limit, f"no period known for clock {clock}")
             return
-        bar = max(PORT_SKEW_SHARE * CLOCK_PERIODS_PS[clock], PORT_SKEW_FLOOR_PS)
+        bar = max(PORT_SKEW_SHARE * periods[clock], PORT_SKEW_FLOOR_PS)
         arrivals = [row["late"] for row in rows if row["clock"] == clock]
         mean = statistics.mean(arrivals)
         for row in rows:
@@ -193,7 +197,7 @@ def check_clock(report, path):
             passed = passed and share <= 1.0
             if worst is None or share >= worst:
                 worst = share
-                worst_text = (f"{abs(row['late'] - mean):.1f} ps against {bar:.0f} at {row['register']} "
+                worst_text = (f"{abs(row['late'] - mean):.1f} ps against {bar:g} at {row['register']} "
                               f"({clock}, mean {mean:.1f} ps)")
     report.add(targets[0][0], "garut_ecc", skew_limit, worst_text, passed)
 
@@ -243,6 +247,100 @@ def check_layers(report, level, design):
     report.add("layers", level, limit, "; ".join(faults) if faults else measured, not faults)
 
 
+def check_scan_entry(report, path, entry, flops, design, def_path):
+    # every chain of the top from scan_in[k] through its head of own flops to the entry pin
+    level = "garut_ecc"
+    instance, _, pin = (entry or "").partition("/")
+    limit = f"{flops} top flop{'s' if flops != 1 else ''} from scan_in[k] to {entry}[k]"
+    if path is None or not instance or not pin or flops is None:
+        report.missing("scan entry", level, limit, "no netlist, entry pin or head length given")
+        return
+    if not os.path.exists(path):
+        report.missing("scan entry", level, limit, f"{path} is missing")
+        return
+    try:
+        module = sim_netlist.parse([path]).get(level)
+    except (SyntaxError, IndexError, ValueError) as error:
+        report.missing("scan entry", level, limit, f"{path} not understood: {error}")
+        return
+    if module is None or "scan_in" not in module.width:
+        report.missing("scan entry", level, limit, f"{path} has no module {level} with a scan_in bus")
+        return
+
+    nets = sim_netlist.Nets()
+    for left, right in module.assigns:
+        nets.join(left, right)
+    loads = {}
+    for cell, name, pins in module.instances:
+        for pin_name, bits in pins.items():
+            for position, bit in enumerate(bits):
+                loads.setdefault(nets.find(bit), []).append((cell, name, pin_name, len(bits) - 1 - position, pins))
+
+    def element(net):
+        # the one chain element behind a net, through buffers and inverters
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for cell, name, pin_name, bit, pins in loads.get(current, []):
+                if sim_netlist.SCAN_FLOP.match(cell) and pin_name == "SI":
+                    found.append(("flop", name, pins))
+                elif (sim_netlist.BUFFER.match(cell) or sim_netlist.INVERTER.match(cell)) and pin_name == "A":
+                    pending.extend(nets.find(output) for output in pins.get("Y", []))
+                elif not sim_netlist.SCAN_FLOP.match(cell) and pin_name.startswith("scan_in"):
+                    found.append(("block", f"{name}/{pin_name}[{bit}]", pins))
+        return found
+
+    high, low = module.width["scan_in"]
+    faults = []
+    heads = []
+    for chain in range(min(high, low), max(high, low) + 1):
+        net = nets.find(f"scan_in[{chain}]")
+        head = []
+        while True:
+            found = element(net)
+            if len(found) != 1:
+                faults.append(f"scan_in[{chain}] reaches {len(found)} chain elements after {len(head)} flops")
+                break
+            kind, name, pins = found[0]
+            if kind == "block":
+                if name != f"{entry}[{chain}]":
+                    faults.append(f"scan_in[{chain}] enters {name}")
+                elif len(head) != flops:
+                    faults.append(f"scan_in[{chain}] passes {len(head)} flops before {name}")
+                break
+            head.append(name)
+            if len(head) > flops or not pins.get("QN"):
+                faults.append(f"scan_in[{chain}] passes more than {flops} flops before a block")
+                break
+            net = nets.find(pins["QN"][0])
+        heads.append(head)
+    if faults:
+        report.add("scan entry", level, limit, "; ".join(faults[:3]), False)
+        return
+
+    measured = f"{len(heads)} chains, {flops} flop{'s' if flops != 1 else ''} each"
+    if def_path is not None and design is None:
+        report.add("scan entry", level, limit, f"{measured}, but the DEF {def_path} could not be read", False)
+        return
+    if design is not None:
+        distances = []
+        for chain, head in enumerate(heads):
+            pin_place = design.pins.get(f"scan_in[{chain}]", {}).get("location")
+            component = design.components.get(head[0])
+            if pin_place is None or component is None or component.location is None:
+                report.add("scan entry", level, limit, f"{head[0]} or scan_in[{chain}] not placed in the DEF", False)
+                return
+            distances.append((abs(component.location[0] - pin_place[0]) +
+                              abs(component.location[1] - pin_place[1])) / design.units)
+        measured += f", first flop {min(distances):.1f} to {max(distances):.1f} um from its pin"
+    report.add("scan entry", level, limit, measured, True)
+
+
 def load(path, what):
     if path is None:
         return None
@@ -254,29 +352,47 @@ def load(path, what):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lef", nargs="+", required=True, help="technology, cells, memories and the partition's LEF")
+    parser.add_argument("--lef", nargs="+", help="technology, cells, memories and the partition's LEF")
     parser.add_argument("--lane-def", help="placed or routed partition")
     parser.add_argument("--lane-outline", help="the partition's outline settings, with its synthesized areas")
     parser.add_argument("--top-def", help="placed or routed top")
     parser.add_argument("--clock", help="clock arrivals at the registers on port paths, from a flat session")
+    parser.add_argument("--clock-period", type=float, default=CLOCK_PERIOD_PS, help="period of clk in ps")
+    parser.add_argument("--top-netlist", help="the top's netlist with its chains stitched")
+    parser.add_argument("--scan-entry", help="INSTANCE/PIN that the head of the top's chains drives")
+    parser.add_argument("--scan-entry-flops", type=int, help="the top's flops at the head of each chain")
+    parser.add_argument("--only", choices=TARGETS, nargs="+", help="these targets alone")
     args = parser.parse_args()
 
-    missing = [path for path in args.lef if not os.path.exists(path)]
-    if missing:
-        print(f"check_targets: LEF {missing[0]} is missing")
-        return 1
-    macros = read_lef(args.lef)
-    lane = load(args.lane_def, "partition DEF")
+    chosen = args.only or [target for target in TARGETS if target != "scan-entry" or args.scan_entry]
+    if "channels" in chosen:
+        if not args.lef:
+            print("check_targets: no LEF given")
+            return 1
+        missing = [path for path in args.lef if not os.path.exists(path)]
+        if missing:
+            print(f"check_targets: LEF {missing[0]} is missing")
+            return 1
+    macros = read_lef(args.lef) if args.lef else {}
+    needs_lane = {"slvt", "utilization", "layers"} & set(chosen)
+    lane = load(args.lane_def, "partition DEF") if needs_lane else None
     top = load(args.top_def, "top DEF")
 
     report = Report()
-    check_slvt(report, "garut_row_lane", lane)
-    check_slvt(report, "garut_ecc", top)
-    check_utilization(report, lane, args.lane_outline)
-    check_channels(report, top, macros)
-    check_clock(report, args.clock)
-    check_layers(report, "garut_row_lane", lane)
-    check_layers(report, "garut_ecc", top)
+    if "slvt" in chosen:
+        check_slvt(report, "garut_row_lane", lane)
+        check_slvt(report, "garut_ecc", top)
+    if "utilization" in chosen:
+        check_utilization(report, lane, args.lane_outline)
+    if "channels" in chosen:
+        check_channels(report, top, macros)
+    if "clock" in chosen:
+        check_clock(report, args.clock, args.clock_period)
+    if "layers" in chosen:
+        check_layers(report, "garut_row_lane", lane)
+        check_layers(report, "garut_ecc", top)
+    if "scan-entry" in chosen:
+        check_scan_entry(report, args.top_netlist, args.scan_entry, args.scan_entry_flops, top, args.top_def)
 
     widths = [max(len(str(line[column])) for line in report.lines) for column in range(4)]
     for line in report.lines:
