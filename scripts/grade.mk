@@ -72,7 +72,12 @@ GRADE_HANDOFF_DIR = $(HANDOFF_DIR)_$(GRADE)
 GRADE_HANDOFF_WORK = $(HANDOFF_WORK)_$(GRADE)
 GRADE_ORIGIN = the 1.1 GHz grade: release 1.1's RTL with ECO 1's patch, laid out again at 909 ps in release 1.1's outline, pins and grid
 
-.PHONY: grade-handoff grade-check-handoff
+.PHONY: grade-handoff grade-check-handoff image-grade
+# picture of the grade's top from its merged GDS
+image-grade:
+	$(MAKE) --no-print-directory image-top TOP_PICTURE_GDS=$(GRADE_TOP_RESULTS)/6_final.gds \
+		TOP_PICTURE=doc/images/$(TOP)_$(GRADE).png
+
 grade-handoff:
 	$(grade_make) handoff HANDOFF_DIR=$(GRADE_HANDOFF_DIR) HANDOFF_WORK=$(GRADE_HANDOFF_WORK) \
 		HANDOFF_TOP_RESULTS=$(GRADE_TOP_RESULTS) HANDOFF_TOP_ODB=$(GRADE_TOP_RESULTS)/6_final.odb \

@@ -72,6 +72,15 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GARUT_ROOT)/flow/scripts/top_place_group
 export TOP_GROUP_PATTERNS = u_frame_flips.*
 export TOP_GROUP_BOX = 352.5 103.7 361.8 151.7
 endif
+# At 909 ps the 264 drivers of pass_out, which the repair puts in the spine's lowest rows where
+# the pass-through corridor has no M7 straps, drew enough current there to drop VSS by 2.56%.
+# They are spread over a wider and taller box before the last legalization.
+ifeq ($(CLK_PERIOD),909)
+export TOP_SPREAD_TCL = $(GARUT_ROOT)/flow/scripts/top_grt_spread.tcl
+export TOP_SPREAD_PORTS = pass_out*
+export TOP_SPREAD_BOX = 152.0 103.7 211.0 122.6
+export TOP_SPREAD_LEVELS = 8
+endif
 export SKIP_REPORT_METRICS = 1
 
 # clock tree

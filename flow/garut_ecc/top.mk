@@ -52,7 +52,7 @@ TOP_PLACE_SETTINGS = PLACE_DENSITY|GPL_[A-Z_]*|POST_GLOBAL_PLACE_TCL|SCAN_[A-Z_]
 TOP_CTS_FILES = $(wildcard flow/scripts/top_cts*.tcl)
 TOP_CTS_SETTINGS = CTS_[A-Z_]*|SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|TOP_SDC_FILE|TOP_MEMORY_CLOCK_[A-Z]*|TOP_LANE_[A-Z_]*|TOP_HOLD_CELLS|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN
 TOP_GRT_FILES = $(wildcard flow/scripts/top_grt*.tcl)
-TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|SKIP_INCREMENTAL_REPAIR|MAX_REPAIR_ANTENNAS_ITER_GRT
+TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|SKIP_INCREMENTAL_REPAIR|MAX_REPAIR_ANTENNAS_ITER_GRT|TOP_SPREAD_[A-Z_]*
 TOP_ROUTE_FILES = $(wildcard flow/scripts/top_route*.tcl)
 TOP_ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL|DETAILED_ROUTE_[A-Z_]*|MAX_REPAIR_ANTENNAS_ITER_DRT|SKIP_ANTENNA_REPAIR_POST_DRT
 TOP_FINISH_FILES = $(wildcard flow/scripts/top_final*.tcl $(TOP_LANE_GDS))
@@ -182,11 +182,12 @@ signoff-top:
 TOP_PICTURE_GDS ?= $(TOP_RESULTS)/6_final.gds
 TOP_PICTURE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeregfile_64x64.lef fakeram7_256x32.lef)
 
+TOP_PICTURE ?= doc/images/$(TOP).png
 .PHONY: image-top
 image-top: $(TOP_PICTURE_GDS) flow/scripts/top_picture.py
 	mkdir -p doc/images
 	python3 flow/scripts/top_picture.py --gds $(TOP_PICTURE_GDS) --lef $(TOP_PICTURE_LEFS) \
-		--width 1300 --output doc/images/$(TOP).png
+		--width 1300 --output $(TOP_PICTURE)
 
 # the bump points for the drop analysis, from the M9 straps of the final DEF
 .PHONY: bumps-top

@@ -9,6 +9,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper
+if {[info exists ::env(TOP_SPREAD_TCL)]} {
+  source $::env(TOP_SPREAD_TCL)
+}
 detailed_placement
 
 # A full route of the repaired netlist, rather than incremental routes of the changed nets,
