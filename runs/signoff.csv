@@ -49,3 +49,19 @@ garut_row_lane,setup_slack_ns,0.066536
 garut_row_lane,synth_cells,27199
 garut_row_lane,timed_endpoints,30718
 garut_row_lane,wire_length_um,219608
+garut_row_lane-g1100,bench_frame_cycles,977
+garut_row_lane-g1100,bench_lanes,32
+garut_row_lane-g1100,bench_pass_cycles,2
+garut_row_lane-g1100,bench_redecoded_rows,32
+garut_row_lane-g1100,cell_area_um2,5441.56
+garut_row_lane-g1100,core_area_um2,17169.4
+garut_row_lane-g1100,die_area_um2,17761.9
+garut_row_lane-g1100,excepted_endpoints,0
+garut_row_lane-g1100,exceptions,2
+garut_row_lane-g1100,hold_slack_ns,0.012289
+garut_row_lane-g1100,period_ns,0.909
+garut_row_lane-g1100,power_mw,51.2518
+garut_row_lane-g1100,setup_slack_ns,0.019713
+garut_row_lane-g1100,synth_cells,27206
+garut_row_lane-g1100,timed_endpoints,30718
+garut_row_lane-g1100,wire_length_um,219514
