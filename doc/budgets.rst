@@ -182,8 +182,8 @@ the constraints with CLK_PERIOD=909.
 
 .. tables of the g1100 grade written by scripts/budgets.py
 
-Figures from the layouts and sign-off runs garut_row_lane-g1100 and garut_ecc-g1100 of the 1.1
-GHz grade, in ps.
+Figures from the 1.1 GHz grade's layouts and sign-off runs of the release 1.2 run (run 22), in
+ps.
 
 Budgets of each port group, as the partition's SDC sets them:
 
@@ -212,20 +212,20 @@ outside, pin by pin:
 ========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
 Group     Setup inside  Setup outside  Setup flat  Setup flat less sum  Hold inside  Hold outside  Hold flat  Hold flat less sum
 ========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
-row_in    +24.4         +23.8          +127.6      +7.0 to +39.9        +11.1        +12.4         +43.7      +11.2 to +31.8
-row_read  +90.6         +369.0         +489.4      +14.4 to +29.8       +14.1        +14.6         +43.8      +14.8 to +18.6
-row_out   +53.2         +30.2          +98.5       -10.2 to +14.7       +28.1        +23.3         +49.1      -6.6 to +0.8
-report    +39.5         +25.3          +101.6      -12.7 to +14.3       +31.8        +30.0         +69.9      -8.2 to +1.0
-partial   +54.5         +67.2          +135.1      -10.9 to +15.4       +27.9        +18.4         +46.1      -10.6 to +1.2
-merged    +24.4         +32.7          +127.0      +17.9 to +45.8       +10.9        +12.6         +43.6      +8.5 to +28.4
-sched     +96.8         +97.0          +247.3      +19.9 to +43.3       +15.6        +28.0         +64.5      +10.1 to +19.4
-status    +89.5         +208.1         +320.6      -28.0 to +10.2       +33.7        +29.3         +58.4      -7.5 to -1.0
-cfg       +74.6         +53.9          +168.3      +19.4 to +33.4       +15.0        +31.7         +65.2      +14.5 to +23.8
-rst_n     +94.7         +135.9         +263.3      +24.2 to +35.4       +19.7        +20.6         +57.8      +17.2 to +18.3
+row_in    +24.4         +22.6          +119.0      +10.4 to +40.0       +11.1        +12.3         +42.9      +11.2 to +24.2
+row_read  +90.6         +367.6         +488.4      +17.7 to +29.8       +14.1        +15.3         +44.3      +14.6 to +17.6
+row_out   +53.2         +33.2          +102.0      -11.3 to +14.7       +28.1        +23.5         +48.5      -6.5 to +1.2
+report    +39.5         +32.4          +108.7      -10.0 to +13.0       +31.8        +31.0         +69.9      -8.2 to +1.1
+partial   +54.5         +57.1          +124.5      -11.2 to +14.4       +27.9        +18.4         +46.1      -10.6 to +1.4
+merged    +24.4         +30.6          +129.7      +15.9 to +45.7       +10.9        +12.9         +44.2      +8.4 to +29.5
+sched     +96.8         +94.1          +243.2      +19.9 to +42.2       +15.6        +28.2         +64.7      +10.1 to +19.4
+status    +89.5         +207.5         +320.2      -28.5 to +10.3       +33.7        +29.2         +58.5      -7.4 to -0.7
+cfg       +74.6         +40.6          +153.4      +15.9 to +32.5       +15.0        +30.1         +63.5      +14.4 to +26.5
+rst_n     +94.7         +142.0         +269.8      +23.6 to +34.9       +19.7        +20.3         +57.4      +17.0 to +18.0
 lane_id   +104.6        none           none        none                 +16.3        none          none       none
 scan_en   none          none           none        none                 none         none          none       none
-scan_in   +71.3         -16.4          +136.5      +30.8 to +55.5       +12.1        +92.2         +120.1     +6.5 to +17.5
-scan_out  +61.8         +37.0          +136.5      -11.4 to +11.7       +41.5        +32.7         +73.7      -8.1 to -0.4
+scan_in   +71.3         -15.2          +137.5      +29.8 to +55.5       +12.1        +89.0         +116.8     +6.6 to +18.6
+scan_out  +61.8         +37.9          +137.5      -11.4 to +11.6       +41.5        +32.5         +73.6      -8.0 to -0.3
 ========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
 
 Reference pin of each corner, and its clock arrival late / early in each partition of the flat
@@ -234,8 +234,8 @@ design:
 ======  ===================================================  =============  =============  =============  =============
 Corner  Reference pin                                        u_lane0        u_lane1        u_lane2        u_lane3
 ======  ===================================================  =============  =============  =============  =============
-SS      cfg_buffer_q$_DFF_P_/CLK                             430.0 / 356.4  432.6 / 358.4  429.5 / 356.0  432.8 / 358.5
-FF      u_row_decoder.u_chien.chunk_entry[17]$_DFFE_PP_/CLK  247.0 / 205.8  249.6 / 208.0  246.5 / 205.4  249.7 / 208.0
+SS      cfg_buffer_q$_DFF_P_/CLK                             430.5 / 356.9  432.8 / 358.6  430.1 / 356.5  433.0 / 358.7
+FF      u_row_decoder.u_chien.chunk_entry[17]$_DFFE_PP_/CLK  247.2 / 206.1  249.7 / 208.0  246.7 / 205.7  249.8 / 208.1
 ======  ===================================================  =============  =============  =============  =============
 
 .. end of the tables of the g1100 grade written by scripts/budgets.py
@@ -243,25 +243,23 @@ FF      u_row_decoder.u_chien.chunk_entry[17]$_DFFE_PP_/CLK  247.0 / 205.8  249.
 Findings of the grade
 ---------------------
 
-Every flat figure of the grade is positive. The least flat setup slack is on row_out (+98.5 ps
-at u_lane0/row_out_data[90]) and report (+101.6 ps at u_lane1/report_valid), and the least flat
-hold on merged and row_in (+43.6 and +43.7 ps).
+Every flat figure of the grade is positive. The least flat setup slack is on row_out (+102.0 ps)
+and report (+108.7 ps), and the least flat hold on row_in, merged and row_read (+42.9, +44.2 and
++44.3 ps).
 
-Inside, the partition's side is the tight one for row_in and merged, +24.4 ps each at SS
-(row_in_data[38] and merged_data[147]) with 279 ps kept, then report (+39.5 ps), row_out (+53.2
-ps) and partial (+54.5 ps). Inside hold is thinnest on merged and row_in (+10.9 and +11.1 ps).
+Inside, the partition's side is the tight one for row_in and merged, +24.4 ps each at SS with
+279 ps kept, then report (+39.5 ps), row_out (+53.2 ps) and partial (+54.5 ps). Inside hold is
+thinnest on merged and row_in (+10.9 and +11.1 ps).
 
-Outside, the top's side keeps +23.8 ps on row_in (u_lane1/row_in_data[147]), +25.3 ps on
-report, +30.2 ps on row_out and +32.7 ps on merged. Only scan_in is negative, -16.4 ps at
-u_lane3/scan_in[4] and -5.0 ps at u_lane2/scan_in[1]. These are hops from the previous
-partition's scan_out, whose arrival includes that partition's clock-to-output, and they read
-+136.5 ps flat. u_lane0's scan_in now comes from the head flop of each chain, and the port's
-input delay of 500 ps ends at that flop, which the flat timing report shows at +5.2 ps (from
-scan_in[7]).
+Outside, the top's side keeps +22.6 ps on row_in, +30.6 ps on merged, +32.4 ps on report and
++33.2 ps on row_out. Only scan_in is negative, -15.2 ps, on the hops from the previous
+partition's scan_out, whose arrival includes that partition's clock-to-output, and it reads
++137.5 ps flat. u_lane0's scan_in now comes from the head flop of each chain, and the port's
+input delay of 500 ps ends at that flop, which flat timing shows at +2.5 ps (from scan_in[7]).
 
-The report group is judged by its flat figure, +101.6 ps, since its worst inside and outside
+The report group is judged by its flat figure, +108.7 ps, since its worst inside and outside
 figures lie on different pins and the layout session reads its output delays more harshly than
-sign-off does. Pin by pin, flat less inside and outside spans -12.7 to +14.3 ps.
+sign-off does. Pin by pin, flat less inside and outside spans -10.0 to +13.0 ps.
 
 Making the tables
 =================

@@ -278,48 +278,47 @@ They are written and held to that layout as the tables above are to release 1.1'
 
 .. tables of the g1100 grade written by scripts/bus_plan.py
 
-Figures from the routed top, laid out and signed off in the 1.1 GHz grade's runs
-garut_row_lane-g1100 and garut_ecc-g1100. Crossings come from routed wires, and slack from a
-session with both levels flat, the built clock tree, parasitics extracted at both levels (4
-partitions).
+Figures from the routed top, built and signed off at 909 ps in the release 1.2 run (run 22).
+Crossings come from routed wires, and slack from a session with both levels flat, the built
+clock tree, parasitics extracted at both levels (4 partitions).
 
 Buses, with the worst setup and hold slack at the slow corner over every pin of each bus:
 
 ========  ====================================================  ================  ================================================================================================================  =============================================  ===================  =============  =============
 Bus       Source to sink                                        Bits              Stations at the top (um)                                                                                          Layers                                         Buffers + inverters  Setup          Hold
 ========  ====================================================  ================  ================================================================================================================  =============================================  ===================  =============  =============
-row_in    u_ingress to u_lane0, u_lane2                         169               u_ingress at (46.5, 111.6)                                                                                        M2 5%, M3 24%, M5 49%, M7 16%                  361 + 169            +375 ps        +39 ps
-row_in    u_ingress to u_lane1, u_lane3                         169               u_ingress at (62.6, 110.0)                                                                                        M2 22%, M3 7%, M4 30%, M5 13%, M6 18%, M7 9%   1154 + 169           +127 ps        +46 ps
-row_read  u_egress to u_lane0                                   8                 u_egress at (7.8, 148.6)                                                                                          M2 23%, M3 8%, M4 33%, M5 5%, M6 30%           40 + 8               +279 ps        +113 ps
-row_read  u_egress to u_lane1                                   8                 u_egress at (191.6, 141.1)                                                                                        M2 8%, M3 52%, M4 33%, M5 7%                   10 + 8               +504 ps        +61 ps
-row_read  u_egress to u_lane2                                   8                 u_egress at (7.1, 107.2)                                                                                          M2 20%, M3 50%, M4 6%, M5 24%                  1 + 8                +548 ps        +51 ps
-row_read  u_egress to u_lane3                                   8                 u_egress at (191.7, 133.1)                                                                                        M3 53%, M5 29%, M7 11%                         8 + 8                +489 ps        +62 ps
-row_out   u_lane0 to u_egress                                   134               u_egress at (207.7, 110.6)                                                                                        M2 25%, M3 6%, M4 37%, M6 27%                  821 + 2              +98 ps         +332 ps
-row_out   u_lane1 to u_egress                                   134               u_egress at (207.7, 110.6)                                                                                        M2 9%, M3 21%, M4 13%, M5 57%                  8 + 2                +204 ps        +130 ps
-row_out   u_lane2 to u_egress                                   134               u_egress at (207.7, 110.6)                                                                                        M2 22%, M3 9%, M4 34%, M5 6%, M6 28%           947 + 2              +100 ps        +280 ps
-row_out   u_lane3 to u_egress                                   134               u_egress at (207.7, 110.6)                                                                                        M2 5%, M3 17%, M4 7%, M5 70%                   10 + 2               +241 ps        +92 ps
-report    u_lane0 to u_row_flags                                40 (11 unloaded)  u_row_flags at (114.2, 147.3)                                                                                     M2 8%, M3 20%, M4 45%, M5 24%                  21 + 0               +309 ps        +123 ps
-report    u_lane1 to u_row_flags                                40 (11 unloaded)  u_row_flags at (114.3, 144.0)                                                                                     M2 21%, M4 48%, M6 26%                         179 + 0              +102 ps        +305 ps
-report    u_lane2 to u_row_flags                                40 (11 unloaded)  u_row_flags at (114.9, 132.2)                                                                                     M2 10%, M3 26%, M4 12%, M5 43%, M7 7%          42 + 0               +308 ps        +138 ps
-report    u_lane3 to u_row_flags                                40 (11 unloaded)  u_row_flags at (114.7, 137.6)                                                                                     M2 12%, M4 42%, M5 10%, M6 29%                 179 + 0              +187 ps        +352 ps
-partial   u_lane0 to u_merge                                    195               u_merge at (253.1, 138.4)                                                                                         M2 20%, M4 46%, M5 5%, M6 24%                  1144 + 5             +135 ps        +190 ps
-partial   u_lane1 to u_merge                                    195 (3 unloaded)  u_merge at (258.9, 144.0)                                                                                         M3 5%, M5 88%                                  3 + 0                +540 ps        +93 ps
-partial   u_lane2 to u_merge                                    195 (3 unloaded)  u_merge at (245.7, 111.1)                                                                                         M2 22%, M3 6%, M4 40%, M5 7%, M6 24%           1101 + 0             +159 ps        +194 ps
-partial   u_lane3 to u_merge                                    195 (3 unloaded)  u_merge at (258.8, 113.5)                                                                                         M3 6%, M5 89%                                  3 + 0                +539 ps        +83 ps
-merged    u_merge to all partitions                             196               u_merge at (290.9, 123.0)                                                                                         M2 16%, M3 16%, M4 25%, M5 17%, M6 21%         1629 + 196           +127 ps        +38 ps
-sched     u_scheduler to all partitions                         9                 u_scheduler at (132.3, 135.7)                                                                                     M2 11%, M3 15%, M4 36%, M5 15%, M6 19%, M7 5%  69 + 9               +247 ps        +51 ps
-status    u_lane0 to u_ingress, u_scheduler                     3                 u_ingress at (131.1, 140.5); u_scheduler at (139.6, 139.7)                                                        M3 43%, M4 28%, M5 28%                         5 + 0                +530 ps        +114 ps
-status    u_lane1 to u_ingress, u_scheduler                     3                 u_ingress at (133.8, 137.6); u_scheduler at (196.9, 138.6)                                                        M2 5%, M4 55%, M5 6%, M6 30%                   11 + 0               +332 ps        +121 ps
-status    u_lane2 to u_ingress, u_scheduler                     3                 u_ingress at (131.0, 134.1); u_scheduler at (139.0, 134.1)                                                        M3 42%, M4 14%, M5 15%, M7 29%                 4 + 0                +538 ps        +124 ps
-status    u_lane3 to u_ingress, u_scheduler                     3                 u_ingress at (133.0, 134.3); u_scheduler at (142.7, 133.5)                                                        M2 7%, M4 34%, M5 8%, M6 44%                   16 + 0               +321 ps        +263 ps
-cfg       u_ingress to all partitions                           19                u_ingress at (55.9, 148.1)                                                                                        M2 14%, M3 14%, M4 27%, M5 13%, M6 28%         140 + 19             +168 ps        +52 ps
-scan      u_lane0 to u_lane1                                    8                 none at the top                                                                                                   M2 18%, M4 60%, M6 18%                         44 + 0               +183 ps        +383 ps
-scan      port to all partitions                                1                 none at the top                                                                                                   M2 22%, M3 41%, M4 26%, M6 6%                  545 + 0              unconstrained  unconstrained
-scan      u_lane1 to u_lane2                                    8                 none at the top                                                                                                   M2 15%, M3 7%, M4 35%, M5 12%, M6 28%          53 + 0               +138 ps        +449 ps
-scan      u_lane2 to u_lane3                                    8                 none at the top                                                                                                   M2 26%, M4 46%, M6 21%                         56 + 0               +136 ps        +436 ps
-scan      u_lane3 to u_egress, u_ingress, u_merge, u_row_flags  8                 u_egress at (230.0, 125.4); u_ingress at (65.7, 110.6); u_merge at (266.5, 106.8); u_row_flags at (116.6, 137.0)  M2 23%, M4 27%, M5 10%, M6 33%                 27 + 0               +242 ps        +133 ps
-reset     u_core_reset to all partitions                        1                 u_core_reset at (137.8, 137.8)                                                                                    M2 11%, M3 13%, M4 50%, M5 8%, M6 17%          51 + 3               +68 ps         +61 ps
-pass      pass_in to pass_out                                   264               stage 1 at (181.3, 144.2); stage 2 at (181.7, 111.9)                                                              M3 14%, M5 12%, M7 71%                         1805 + 528           +49 ps         +56 ps
+row_in    u_ingress to u_lane0, u_lane2                         169               u_ingress at (46.5, 111.6)                                                                                        M2 5%, M3 23%, M5 51%, M7 16%                  361 + 169            +365 ps        +39 ps
+row_in    u_ingress to u_lane1, u_lane3                         169               u_ingress at (62.6, 110.0)                                                                                        M2 22%, M3 7%, M4 30%, M5 13%, M6 18%, M7 10%  1154 + 169           +119 ps        +47 ps
+row_read  u_egress to u_lane0                                   8                 u_egress at (7.8, 148.6)                                                                                          M2 20%, M3 8%, M4 29%, M6 38%                  40 + 8               +278 ps        +113 ps
+row_read  u_egress to u_lane1                                   8                 u_egress at (191.6, 141.1)                                                                                        M2 10%, M3 49%, M4 31%, M5 10%                 10 + 8               +504 ps        +61 ps
+row_read  u_egress to u_lane2                                   8                 u_egress at (7.1, 107.2)                                                                                          M2 20%, M3 61%, M4 6%, M5 13%                  1 + 8                +547 ps        +51 ps
+row_read  u_egress to u_lane3                                   8                 u_egress at (191.7, 133.1)                                                                                        M3 54%, M5 20%, M7 19%                         8 + 8                +488 ps        +62 ps
+row_out   u_lane0 to u_egress                                   134               u_egress at (207.7, 110.6)                                                                                        M2 25%, M3 6%, M4 37%, M6 28%                  821 + 2              +102 ps        +329 ps
+row_out   u_lane1 to u_egress                                   134               u_egress at (207.7, 110.6)                                                                                        M2 8%, M3 22%, M4 14%, M5 56%                  8 + 2                +209 ps        +128 ps
+row_out   u_lane2 to u_egress                                   134               u_egress at (207.7, 110.6)                                                                                        M2 22%, M3 9%, M4 33%, M5 7%, M6 28%           947 + 2              +105 ps        +284 ps
+row_out   u_lane3 to u_egress                                   134               u_egress at (207.7, 110.6)                                                                                        M2 5%, M3 17%, M4 6%, M5 71%                   10 + 2               +236 ps        +91 ps
+report    u_lane0 to u_row_flags                                40 (11 unloaded)  u_row_flags at (114.2, 147.3)                                                                                     M2 7%, M3 23%, M4 44%, M5 21%                  21 + 0               +308 ps        +124 ps
+report    u_lane1 to u_row_flags                                40 (11 unloaded)  u_row_flags at (114.3, 144.0)                                                                                     M2 19%, M4 48%, M6 27%                         179 + 0              +109 ps        +298 ps
+report    u_lane2 to u_row_flags                                40 (11 unloaded)  u_row_flags at (114.9, 132.2)                                                                                     M2 10%, M3 29%, M4 11%, M5 34%, M7 13%         42 + 0               +307 ps        +140 ps
+report    u_lane3 to u_row_flags                                40 (11 unloaded)  u_row_flags at (114.7, 137.6)                                                                                     M2 11%, M4 44%, M5 11%, M6 28%                 179 + 0              +185 ps        +351 ps
+partial   u_lane0 to u_merge                                    195               u_merge at (253.1, 138.4)                                                                                         M2 20%, M4 46%, M5 5%, M6 25%                  1144 + 5             +124 ps        +198 ps
+partial   u_lane1 to u_merge                                    195 (3 unloaded)  u_merge at (258.9, 144.0)                                                                                         M3 5%, M5 89%                                  4 + 0                +537 ps        +93 ps
+partial   u_lane2 to u_merge                                    195 (3 unloaded)  u_merge at (245.7, 111.1)                                                                                         M2 22%, M3 7%, M4 40%, M5 7%, M6 24%           1101 + 0             +142 ps        +194 ps
+partial   u_lane3 to u_merge                                    195 (3 unloaded)  u_merge at (258.8, 113.5)                                                                                         M3 6%, M5 90%                                  3 + 0                +538 ps        +86 ps
+merged    u_merge to all partitions                             196               u_merge at (290.9, 123.0)                                                                                         M2 17%, M3 16%, M4 25%, M5 17%, M6 21%, M7 5%  1630 + 196           +130 ps        +39 ps
+sched     u_scheduler to all partitions                         9                 u_scheduler at (132.3, 135.7)                                                                                     M2 10%, M3 14%, M4 34%, M5 14%, M6 21%, M7 7%  69 + 9               +243 ps        +51 ps
+status    u_lane0 to u_ingress, u_scheduler                     3                 u_ingress at (131.1, 140.5); u_scheduler at (139.6, 139.7)                                                        M3 41%, M4 28%, M5 29%                         4 + 0                +536 ps        +114 ps
+status    u_lane1 to u_ingress, u_scheduler                     3                 u_ingress at (133.8, 137.6); u_scheduler at (196.9, 138.6)                                                        M2 7%, M4 46%, M5 5%, M6 38%                   11 + 0               +347 ps        +118 ps
+status    u_lane2 to u_ingress, u_scheduler                     3                 u_ingress at (131.0, 134.1); u_scheduler at (139.0, 134.1)                                                        M3 42%, M4 14%, M5 16%, M7 28%                 4 + 0                +538 ps        +123 ps
+status    u_lane3 to u_ingress, u_scheduler                     3                 u_ingress at (133.0, 134.3); u_scheduler at (142.7, 133.5)                                                        M2 9%, M3 5%, M4 42%, M5 7%, M6 33%            16 + 0               +320 ps        +264 ps
+cfg       u_ingress to all partitions                           19                u_ingress at (55.9, 148.1)                                                                                        M2 16%, M3 15%, M4 25%, M5 12%, M6 28%         140 + 19             +153 ps        +51 ps
+scan      u_lane0 to u_lane1                                    8                 none at the top                                                                                                   M2 12%, M4 53%, M6 30%                         44 + 0               +182 ps        +377 ps
+scan      port to all partitions                                1                 none at the top                                                                                                   M2 22%, M3 41%, M4 26%, M6 7%                  545 + 0              unconstrained  unconstrained
+scan      u_lane1 to u_lane2                                    8                 none at the top                                                                                                   M2 16%, M3 8%, M4 33%, M5 10%, M6 29%          53 + 0               +139 ps        +448 ps
+scan      u_lane2 to u_lane3                                    8                 none at the top                                                                                                   M2 31%, M4 48%, M6 14%                         56 + 0               +138 ps        +442 ps
+scan      u_lane3 to u_egress, u_ingress, u_merge, u_row_flags  8                 u_egress at (230.0, 125.4); u_ingress at (65.7, 110.6); u_merge at (266.5, 106.8); u_row_flags at (116.6, 137.0)  M2 16%, M4 31%, M5 7%, M6 35%, M7 6%           27 + 0               +238 ps        +133 ps
+reset     u_core_reset to all partitions                        1                 u_core_reset at (137.8, 137.8)                                                                                    M2 11%, M3 14%, M4 50%, M5 8%, M6 17%          51 + 3               +69 ps         +63 ps
+pass      pass_in to pass_out                                   264               stage 1 at (181.3, 144.2); stage 2 at (181.7, 111.9)                                                              M3 13%, M5 9%, M7 71%                          1813 + 528           +60 ps         +60 ps
 ========  ====================================================  ================  ================================================================================================================  =============================================  ===================  =============  =============
 
 Wires of each bus at the cuts:
@@ -328,24 +327,24 @@ Wires of each bus at the cuts:
 Bus       Source to sink                                        west loop pins  centre  east loop pins  north channel  south channel
 ========  ====================================================  ==============  ======  ==============  =============  =============
 row_in    u_ingress to u_lane0, u_lane2                         0               0       0               0              0
-row_in    u_ingress to u_lane1, u_lane3                         170             165     0               0              0
+row_in    u_ingress to u_lane1, u_lane3                         169             166     0               0              0
 row_read  u_egress to u_lane0                                   8               0       0               0              0
 row_read  u_egress to u_lane1                                   0               1       0               0              0
 row_read  u_egress to u_lane2                                   0               0       0               0              0
 row_read  u_egress to u_lane3                                   0               0       0               0              0
-row_out   u_lane0 to u_egress                                   131             131     0               0              0
+row_out   u_lane0 to u_egress                                   132             131     0               0              0
 row_out   u_lane1 to u_egress                                   0               0       0               0              0
-row_out   u_lane2 to u_egress                                   131             117     0               0              0
+row_out   u_lane2 to u_egress                                   132             119     0               0              0
 row_out   u_lane3 to u_egress                                   0               0       0               0              0
 report    u_lane0 to u_row_flags                                0               0       0               0              0
 report    u_lane1 to u_row_flags                                0               29      29              0              0
 report    u_lane2 to u_row_flags                                0               0       0               0              0
 report    u_lane3 to u_row_flags                                0               29      29              0              0
-partial   u_lane0 to u_merge                                    194             195     0               0              0
+partial   u_lane0 to u_merge                                    195             195     0               0              0
 partial   u_lane1 to u_merge                                    0               0       0               0              0
-partial   u_lane2 to u_merge                                    190             176     0               0              0
+partial   u_lane2 to u_merge                                    191             178     0               0              0
 partial   u_lane3 to u_merge                                    0               0       0               0              0
-merged    u_merge to all partitions                             1               194     203             0              0
+merged    u_merge to all partitions                             1               193     203             0              0
 sched     u_scheduler to all partitions                         0               9       9               0              0
 status    u_lane0 to u_ingress, u_scheduler                     0               0       0               0              0
 status    u_lane1 to u_ingress, u_scheduler                     0               2       3               0              0
@@ -355,11 +354,11 @@ cfg       u_ingress to all partitions                           18              
 scan      u_lane0 to u_lane1                                    0               8       8               0              0
 scan      port to all partitions                                4               5       5               0              0
 scan      u_lane1 to u_lane2                                    0               8       8               0              0
-scan      u_lane2 to u_lane3                                    0               8       8               0              0
+scan      u_lane2 to u_lane3                                    0               6       8               0              0
 scan      u_lane3 to u_egress, u_ingress, u_merge, u_row_flags  1               2       8               0              0
 reset     u_core_reset to all partitions                        4               4       3               0              0
-pass      pass_in to pass_out                                   0               16      0               264            264
-other     clock, tie-offs, unit to unit                         110             68      365             0              0
+pass      pass_in to pass_out                                   0               17      0               264            264
+other     clock, tie-offs, unit to unit                         111             68      363             0              0
 ========  ====================================================  ==============  ======  ==============  =============  =============
 
 Tracks at the cuts, with 70% of the free tracks counted usable:
@@ -367,9 +366,9 @@ Tracks at the cuts, with 70% of the free tracks counted usable:
 ==============  =============  =========  =============  ===========  ======  ====  =====================
 Cut             Position (um)  Layers     Wires on them  Free tracks  Usable  Used  Wires on other layers
 ==============  =============  =========  =============  ===========  ======  ====  =====================
-west loop pins  x = 88.6       M4 and M6  621            1785         1249    50%   M2 341
-centre          x = 181.4      M4 and M6  934            1784         1248    75%   M2 254
-east loop pins  x = 274.3      M4 and M6  596            1785         1249    48%   M2 104
+west loop pins  x = 88.6       M4 and M6  641            1785         1249    51%   M2 325
+centre          x = 181.4      M4 and M6  942            1784         1248    75%   M2 249
+east loop pins  x = 274.3      M4 and M6  595            1785         1249    48%   M2 103
 north channel   y = 203.6      M5 and M7  264            4803         3362    8%    none
 south channel   y = 51.8       M5 and M7  264            4803         3362    8%    none
 ==============  =============  =========  =============  ===========  ======  ====  =====================
@@ -379,25 +378,26 @@ south channel   y = 51.8       M5 and M7  264            4803         3362    8%
 Findings of the grade
 ---------------------
 
-The grade's flat slack is positive on every bus, and the thinnest setup figures at the slow
-corner are those of the pass-through (+49 ps, with 1,805 buffers and 528 inverters against 1,366
-and 528 in release 1.1) and the core reset (+68 ps). Of the loop buses the merged broadcast is
-the tightest, +127 ps of setup and +38 ps of hold, so the loop keeps its six cycles with the
-spare station unused. The row_out buses of the west pair read +98 and +100 ps.
+The grade's flat slack is positive on every bus. The thinnest setup figures at the slow corner
+are those of the pass-through (+60 ps, with 1,813 buffers and 528 inverters against 1,366 and 528
+in release 1.1) and the core reset (+69 ps). Of the loop buses the merged broadcast is the
+tightest, +130 ps of setup and +39 ps of hold, so the loop keeps its six cycles with the spare
+station unused. The row_out buses of the west pair read +102 and +105 ps.
 
-The centre cut carries 1,188 wires, 934 of them on M4 and M6 (75% of the 1,248 usable tracks)
-and 254 on M2, against 1,216 in release 1.1. The spine's height is unchanged.
+The pass-through's 264 output drivers are spread over a box of the spine 59 um wide and 19 um
+tall before the last legalization, since gathered in the lowest rows of the pass-through
+corridor, where the grid has no M7 straps, they dropped VSS by 2.56%.
 
-Each chain's head flop is one of u_egress's row_read registers beside the west edge, 8.2 to 35.2
-um from its scan_in pin, so u_lane0's scan_in hangs on the nets of u_lane0's row_read pins. The
-tables count that hop with row_read of u_lane0, which has 40 buffers where release 1.1 had 4,
-and the scan bus has no row from the ports to u_lane0. The hops between partitions keep +136 ps
-or more of setup at the functional clock, and the hop from u_lane3 into the top's own segment
-+242 ps.
+The centre cut carries 1,191 wires, 942 of them on M4 and M6 (75% of the 1,248 usable tracks)
+and 249 on M2, against 1,216 in release 1.1. The spine's height is unchanged.
 
-The port registers see the clock within 31.2 ps of their common mean (at
+Each chain's head flop is one of u_egress's row_read registers beside the west edge, so u_lane0's
+scan_in hangs on the nets of u_lane0's row_read pins. The tables count that hop with row_read of
+u_lane0, and the scan bus has no row from the ports to u_lane0.
+
+The port registers see the clock within 31.0 ps of their common mean (at
 u_lane3/u_row_buffer.report_flags[0]), against sign-off's bar of 45.45 ps at 909 ps, and the
-top's registers arrive 10.1 ps before the partitions' on average.
+top's registers arrive 10.0 ps before the partitions' on average.
 
 Making the tables
 =================

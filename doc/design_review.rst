@@ -8,7 +8,9 @@ limits, through errors, resets and mode changes, and against the area, pin, timi
 budgets. A fault was recorded only where a case showed it. Findings R15 to R19 came from a
 second pass over the plan after the first fixes were made, R20 to R25 from a review of the
 signed-off design, its runs and its documents before the release, R26 to R29 from a reading of
-release 1.0 as it was handed off, and R30 from a review of the change of release 1.1.
+release 1.0 as it was handed off, R30 from a review of the change of release 1.1, R31 and R32
+from a reading of release 1.1 as it was handed off, and S1 to S6 from a review of the plan's
+1.1 GHz grade.
 
 The plan was changed as the fix column says, and the specification and the interface
 description carry the result. The last two columns name the test or run that must show each fix
@@ -327,3 +329,84 @@ those of the min-sum slice's RTL.
      - The ECO's bench patch (every frame of six runs, core_reset, reg_reset, both_resets, axil),
        ``make eco-bench-negative``, the ECO configuration's sign-off (frozen, equiv, rtl, gatesim).
      - Fixed.
+   * - R31
+     - The ECO stage started its layout session with the layout tool's own command-line options
+       in scripts/eco.mk, outside tools/, so a change of tool would have had to edit a flow
+       file beside the tool's make include.
+     - minor
+     - The stage calls ``layout_script`` of tools/tools.mk, which now takes the thread count, so
+       the ECO keeps its pinned 8 threads. A search of every tracked file outside tools/ for the
+       four tools' names and options finds only the partition's picture, which OpenROAD's own
+       viewer draws.
+     - Release 1.2 run (run 22), which rebuilt ECO 1's DEF through the new call byte for byte.
+     - Fixed.
+   * - R32
+     - The first comment of scripts/ci.sh said that CI runs two parallel groups, where it ran
+       three.
+     - minor
+     - The comment counts the groups, now four with the grade's.
+     - CI dry run from a clean clone.
+     - Fixed.
+   * - S1
+     - The worst path, m_axis_tready through the egress credit count to an egress clock gate's
+       enable, reads +81.6 ps at the top and +45.6 ps flat at 1,000 ps. With its 500 ps input
+       delay kept, the window falls from 470 to 379 ps, so about -9 ps and -45 ps at 909 ps. No
+       means of the plan touched it.
+     - serious
+     - Synthesis and every stage at 909 ps (run 18) left the path at FRAME_FLIPS's clock gates,
+       +17.7 ps at the top and +3.1 ps flat. Data enables in place of the gates of the 190
+       registers loaded from tready (run 19) gave +24.0 ps at the top but -10.2 ps flat, since
+       the enable then fans out to all of them, and were dropped. FRAME_FLIPS's registers and
+       gates placed in the strip beside the pin (run 20) took the gates to +26.3 ps flat. No RTL
+       patch was needed.
+     - The grade's top sign-off and flat timing at 909 ps; runs 18 to 21 in
+       runs/17_grade.rst.
+     - Fixed. The path reads +19.5 ps at the top (to FRAME_FLIPS.running_max[2]) and +4.2 ps
+       flat; the gates +28.0 ps flat.
+   * - S2
+     - Moving the top's flops ahead of every partition to fix scan_in would end the chains at
+       u_lane3's scan_out, 330 um from the west pins, which read -88 ps at 1,000 ps (run 05).
+       Only the scan_in to u_lane0 hop fails (+87 ps flat, about -4 ps at 909).
+     - serious
+     - Each chain k passes one top flop on clk nearest to scan_in[k] before u_lane0, and the
+       top's segment stays at the end. Sign-off's equivalence holds u_lane0's scan_in pins at
+       0, which the partition reads only in shift. No exception.
+     - Flat timing of scan_in and scan_out in func mode at 909 ps (``make grade-layout-checks``);
+       the scan flush of every chain of the grade's netlists with the head checked
+       (``make grade-sim-checks``).
+     - Fixed. scan_in to the head flops +2.5 ps flat (the grade's least flat setup slack),
+       the hops between partitions +137.5 ps flat, scan_out +81.6 ps in the top's sign-off.
+       Every chain flushes, 8 heads of one flop each, 8.2 to 35.2 um from their pins.
+   * - S3
+     - reg_clk is modelled with the gate's own edge list (high for half a core cycle), not as a
+       divide-by-2; at 909 ps its high phase is 454.5 ps.
+     - minor
+     - The edge list stays and follows CLK_PERIOD: 1,818 ps with a high phase of 454.5 ps.
+     - The grade's sign-off timing in func mode and flat timing, reg_clk paths included.
+     - Fixed. reg_clk's worst paths read +158.7 ps of setup and +11.7 ps of hold flat.
+   * - S4
+     - The outer loop already takes 6 of its 6 cycles, so a station added by retiming on the
+       partial or merged buses makes 7.
+     - minor
+     - No retiming and no RTL patch; every port keeps its cycles.
+     - Latency simulation of the grade's final netlists (``make grade-sim-checks``).
+     - Fixed. Loop 6 cycles in all four partitions, pass-through 2.
+   * - S5
+     - With only five groups re-split, a 650/259 split for the rest fails scan_out (285 ps
+       inside), status (265) and row_read (261).
+     - minor
+     - All fourteen groups are set from the recorded figures (630 to 640 ps for the buses, 580 to
+       600 ps for the rest), and the scan groups after the chains were stitched again.
+     - The grade's partition sign-off and its budgets table (port budgets of the row-lane
+       partition, 1.1 GHz grade).
+     - Fixed. Every inside figure is positive, the least +24.4 ps (row_in, merged); outside only
+       scan_in is negative, -15.2 ps, and reads +137.5 ps flat.
+   * - S6
+     - The report group's small margin in the split view was put down to the shared clock path,
+       but outputs get that credit. It comes from worst figures on different pins and the
+       layout session's reading of output delays, about 40 ps worse than sign-off.
+     - minor
+     - The plan judges report by sign-off's figures and flat timing.
+     - The grade's budgets table, flat column.
+     - Fixed. report reads +108.7 ps flat, +39.5 ps inside in the layout session and passes in
+       the partition's sign-off.

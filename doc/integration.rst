@@ -284,6 +284,38 @@ gds      the GDS has another top cell, a cell is referenced but not defined (the
 
 The GDS is read with KLayout's Python module, and the check fails if that cannot be loaded.
 
+1.1 GHz grade
+=============
+
+The block also comes as a grade for clk at 1.1 GHz (909 ps at SS), built from the same RTL and
+bench and dropped in where release 1.1 stands. ``make handoff`` writes its views into
+build/handoff_g1100/, in the same files and formats as release 1.1's in build/handoff/, with a
+manifest of its own that names the grade's sign-off runs (garut_row_lane-g1100 and
+garut_ecc-g1100) and a read-back check of its own.
+
+======================================  ==============================  ==============================
+Item                                    Release 1.1                     1.1 GHz grade
+======================================  ==============================  ==============================
+clk, reg_clk at SS                      1,000 ps, 2,000 ps              909 ps, 1,818 ps
+reg_clk high phase                      500 ps                          454.5 ps
+scan_clk, shift                         10 ns                           10 ns
+External delays, uncertainty, loads     as in the port table above      the same, in absolute time
+Partition port budgets                  650 ps to the top, every group  580 to 640 ps by group
+Function, registers, ports, latencies   release 1.1                     the same
+Outline, pins, pin order, macro places  release 1.1                     the same
+Supply grid, bump plan, layers          release 1.1                     the same
+Cells placed, partition / top           34,145 / 30,715                 33,777 / 30,692
+SLVT share, partition / top             1.2% / 7.9%                     2.2% / 9.7%
+Power, top with partitions (estimate)   232.6 mW                        see the table below
+Static IR drop, worst rail (estimate)   0.40% / 2.20%                   see the table below
+======================================  ==============================  ==============================
+
+The grade's SDC sets the period through CLK_PERIOD, so its hand-off SDC files carry 909 ps and
+its partition SDC the budgets of each group (port budgets of the row-lane partition, 1.1 GHz
+grade). Each chain enters u_lane0 through one flop of the top beside its scan_in pin, so a
+chain of the grade is one flop longer than release 1.1's, and scan_out still leaves from a top
+register. The chip gives the grade its clock and reg_clk_en as it gives release 1.1.
+
 Software notes
 ==============
 

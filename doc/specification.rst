@@ -7,8 +7,9 @@ frame of 256 rows of 160 bits. Each row is a shortened binary BCH codeword over 
 corrects 3 errors on its own. The row's syndrome component S7, its stage symbol, is not zero
 but carries 8 bits of an outer binary quasi-cyclic LDPC code across the frame. The outer code
 is decoded by layered offset min-sum, after which rows whose stage symbol is now known can be
-decoded again with 4-error capability. The block is built in ASAP7 at 1.0 GHz and sustains one
-frame per 1,024 core cycles with four outer iterations and one row in eight decoded twice.
+decoded again with 4-error capability. The block is built in ASAP7 at 1.0 GHz, and in a grade at
+1.1 GHz with the same function, pins and outline, and sustains one frame per 1,024 core cycles
+with four outer iterations and one row in eight decoded twice.
 
 The block is the top garut_ecc with four copies of the hardened partition garut_row_lane
 (u_lane0 to u_lane3). Each partition owns 64 rows of a frame. The ports, registers and the

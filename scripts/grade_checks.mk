@@ -3,8 +3,8 @@ GRADE_CHECKS_DIR ?= build/$(GRADE)_checks
 GRADE_LANE_FINAL ?= $(GRADE_LANE_SIGNOFF_OUT)/layout/final.v
 GRADE_TOP_FINAL ?= $(GRADE_TOP_SIGNOFF_OUT)/layout/final.v
 GRADE_TOP_FINAL_DEF ?= $(GRADE_TOP_SIGNOFF_OUT)/layout/final.def
-GRADE_RUN_BUS_PLAN ?= laid out and signed off in the 1.1 GHz grade's runs $(GRADE_LANE) and $(GRADE_TOP)
-GRADE_RUN_BUDGETS ?= the layouts and sign-off runs $(GRADE_LANE) and $(GRADE_TOP) of the 1.1 GHz grade
+GRADE_RUN_BUS_PLAN ?= built and signed off at 909 ps in the release 1.2 run (run 22)
+GRADE_RUN_BUDGETS ?= the 1.1 GHz grade's layouts and sign-off runs of the release 1.2 run (run 22)
 
 # the head of the top's chains, as the layout of the grade stitches it
 GRADE_SCAN_ENTRY = $(shell sed -n 's/^ *export SCAN_ENTRY *= *//p' flow/$(TOP)/config.mk)
