@@ -176,10 +176,64 @@ figures there are not final. Overflow and DRC are empty until a run routes.
      - no new overflow
      - 0
      - 122,705 cells, IR 0.40% / 2.20%, 232.6 mW
+   * - 17
+     - b6ce102
+     - garut_row_lane-g1100
+     - 1.1 GHz grade's partition: synthesis and layout at 909 ps, per-group budgets; full
+       sign-off SIGNOFF PASS, figures recorded by a second full run
+     - +19.7
+     - 0
+     - +12.3
+     - none
+     - 0
+     - 33,777 cells placed, IR 0.44%, 51.25 mW
+   * - 18
+     - b6ce102
+     - garut_ecc-g1100
+     - grade's top, synthesis and every stage at 909 ps; sign-off timing and flat timing
+     - +17.7; flat +3.1
+     - 0
+     - +9.9
+     - none
+     -
+     - tready to FRAME_FLIPS's clock gates
+   * - 19
+     - e5aca15
+     - garut_ecc-g1100
+     - grade's top with data enables on the 190 registers loaded from tready; flat timing fails
+       (40 endpoints), dropped
+     - +24.0; flat -10.2
+     - flat -168.6
+     - +10.8
+     - none
+     -
+     - 14,131 cells after synthesis
+   * - 20
+     - 909f848
+     - garut_ecc-g1100
+     - grade's top with FRAME_FLIPS beside m_axis_tready; equivalence failed on u_lane0's scan_in
+       (hold added), static drop VSS 2.56% failed
+     - +19.6; flat +2.7
+     - 0
+     - +9.3
+     - none
+     -
+     - IR 2.56% at the corridor's pass_out drivers
+   * - 21
+     - c9c9f9a
+     - garut_ecc-g1100
+     - grade's top with the pass_out drivers spread; full sign-off with --record
+     - +19.5; flat +2.5
+     - 0
+     - +9.4
+     - none
+     - @DRC21@
+     - @CELLS21@
 
 Records: 01_rtl_bench.rst, 02_mutants_front_end.rst, 03_mutants.rst, 04_lane_place.rst,
 05_top_place.rst, 06_lanes.rst, 07_lane_route.rst, 08_lane_signoff.rst, garut_ecc_signoff.rst
 (run 09), 10_own_checks.rst (the own checks on the layouts of runs 08 and 09) and
 11_final_signoff.rst with 11_signoff_verdicts.txt, 12_redecode_load.rst, 13_mutant_proofs.rst,
-14_release.rst with 14_release_verdicts.txt, 15_eco1.rst, and 16_release_1_1.rst with
-16_release_1_1_verdicts.txt. Where two levels share a row, the partition's figure comes first.
+14_release.rst with 14_release_verdicts.txt, 15_eco1.rst, 16_release_1_1.rst with
+16_release_1_1_verdicts.txt, 17_grade.rst (runs 17 to 21), and 22_release_1_2.rst with
+22_release_1_2_verdicts.txt. Where two levels share a row, the partition's figure comes first.
