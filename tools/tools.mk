@@ -8,8 +8,9 @@ synthesize = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	$(GATESYN) tools/synth.tcl $(1) $(2) $(3) "$(4)" "$(5)" > $(2).log 2>&1 \
 	|| { tail -20 $(2).log; exit 1; }
 
-# place and route: the flow's make with its stages run by laypnr, in the layouts' folder
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# place and route: the flow's make with its stages run by laypnr, in the layouts' folder; the
+# flow's make runs one job at a time, since its rules name some files that another step writes
+orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(GARUT_BUILD_DIR)/$(1) \
 	GARUT_ROOT=$(CURDIR) GARUT_BUILD=$(CURDIR)/$(GARUT_BUILD_DIR) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
