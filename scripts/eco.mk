@@ -90,7 +90,7 @@ eco-gds: eco-layout
 		$(eco_flow) do-gds > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }; \
 		echo $$gds_sum > $(ECO_RESULTS)/6_final.gds.inputs; fi
 
-eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+eco_flow = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk WORK_HOME=$(CURDIR)/$(ECO_BUILD) \
 	GARUT_ROOT=$(CURDIR) GARUT_BUILD=$(CURDIR)/build GARUT_LANE_VIEWS=$(abspath $(TOP_VIEWS)) \
 	TOP_LANE_GDS='$(abspath $(TOP_LANE_GDS))' NUM_CORES=$(NUM_CORES)
