@@ -33,6 +33,23 @@ garut_ecc-eco1,setup_slack_ns,0.08164
 garut_ecc-eco1,synth_cells,13997
 garut_ecc-eco1,timed_endpoints,24168
 garut_ecc-eco1,wire_length_um,500421
+garut_ecc-g1100,bench_frame_cycles,977
+garut_ecc-g1100,bench_lanes,32
+garut_ecc-g1100,bench_pass_cycles,2
+garut_ecc-g1100,bench_redecoded_rows,32
+garut_ecc-g1100,cell_area_um2,4067.44
+garut_ecc-g1100,core_area_um2,17336.2
+garut_ecc-g1100,die_area_um2,92686.8
+garut_ecc-g1100,excepted_endpoints,0
+garut_ecc-g1100,exceptions,2
+garut_ecc-g1100,frame_cycles_at_32_lanes,977
+garut_ecc-g1100,hold_slack_ns,0.009359
+garut_ecc-g1100,period_ns,0.909
+garut_ecc-g1100,power_mw,249.986
+garut_ecc-g1100,setup_slack_ns,0.019491
+garut_ecc-g1100,synth_cells,13971
+garut_ecc-g1100,timed_endpoints,24176
+garut_ecc-g1100,wire_length_um,515438
 garut_row_lane,bench_frame_cycles,977
 garut_row_lane,bench_lanes,32
 garut_row_lane,bench_pass_cycles,2
