@@ -361,7 +361,7 @@ those of the min-sum slice's RTL.
        patch was needed.
      - The grade's top sign-off and flat timing at 909 ps; runs 18 to 21 in
        runs/17_grade.rst.
-     - Fixed. The path reads +19.5 ps at the top (to FRAME_FLIPS.running_max[2]) and +4.2 ps
+     - Fixed. The path reads +21.5 ps at the top (to FRAME_FLIPS.running_max[2]) and +4.2 ps
        flat; the gates +28.0 ps flat.
    * - S2
      - Moving the top's flops ahead of every partition to fix scan_in would end the chains at
@@ -374,9 +374,10 @@ those of the min-sum slice's RTL.
      - Flat timing of scan_in and scan_out in func mode at 909 ps (``make grade-layout-checks``);
        the scan flush of every chain of the grade's netlists with the head checked
        (``make grade-sim-checks``).
-     - Fixed. scan_in to the head flops +2.5 ps flat (the grade's least flat setup slack),
-       the hops between partitions +137.5 ps flat, scan_out +81.6 ps in the top's sign-off.
-       Every chain flushes, 8 heads of one flop each, 8.2 to 35.2 um from their pins.
+     - Fixed. scan_in to the head flops +19.5 ps in the top's sign-off and +2.5 ps flat (the
+       grade's least setup slack in both), the hops between partitions +137.5 ps flat, scan_out
+       +74.2 ps in the top's sign-off. Every chain flushes, 8 heads of one flop each, 8.2 to
+       35.2 um from their pins.
    * - S3
      - reg_clk is modelled with the gate's own edge list (high for half a core cycle), not as a
        divide-by-2; at 909 ps its high phase is 454.5 ps.

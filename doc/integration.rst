@@ -306,8 +306,8 @@ Outline, pins, pin order, macro places  release 1.1                     the same
 Supply grid, bump plan, layers          release 1.1                     the same
 Cells placed, partition / top           34,145 / 30,715                 33,777 / 30,692
 SLVT share, partition / top             1.2% / 7.9%                     2.2% / 9.7%
-Power, top with partitions (estimate)   232.6 mW                        see the table below
-Static IR drop, worst rail (estimate)   0.40% / 2.20%                   see the table below
+Power, top with partitions (estimate)   232.6 mW                        250.0 mW (partition 51.3 mW)
+Static IR drop, worst rail (estimate)   0.40% / 2.20%                   0.44% / 1.98%
 ======================================  ==============================  ==============================
 
 The grade's SDC sets the period through CLK_PERIOD, so its hand-off SDC files carry 909 ps and
@@ -315,6 +315,12 @@ its partition SDC the budgets of each group (port budgets of the row-lane partit
 grade). Each chain enters u_lane0 through one flop of the top beside its scan_in pin, so a
 chain of the grade is one flop longer than release 1.1's, and scan_out still leaves from a top
 register. The chip gives the grade its clock and reg_clk_en as it gives release 1.1.
+
+The grade's power and drop come from its sign-off runs in the release 1.2 run (run 22), with the
+activity of the testbench's workload run and the memories' typical views, so both are
+estimates. The top's drop is lower than release 1.1's because the pass-through's 264 output
+drivers are spread over the spine rather than gathered in the rows of the pass-through corridor,
+where the grid has no M7 straps.
 
 Software notes
 ==============

@@ -43,7 +43,7 @@ Run  Layout                                            Worst path at the top    
      tready, no clock gates on them
 20   run 18 with FRAME_FLIPS's registers and gates in  tready to running_max[2]        +19.6 / +9.3      +2.7        no
      the strip east of the check-state memories
-21   run 20 with the pass_out drivers spread           tready to running_max[2]        +19.5 / +9.4      +2.5        yes
+21   run 20 with the pass_out drivers spread           scan_in[7] to its head flop        +19.5 / +9.4      +2.5        yes
 ===  ================================================  ==============================  ================  ==========  ========
 
 Run 18 synthesized FRAME_FLIPS's registers behind clock gates whose enable comes from tready.
@@ -56,7 +56,9 @@ registers sat 267 um west of the pin. Run 20 placed them and their 4 gates in th
 of the check-state memories, beside m_axis_tready (flow/scripts/top_place_groups.tcl): the gates
 went from +3.1 to +26.3 ps flat, and the worst tready path became the D input of
 running_max[2] (+4.2 ps flat in run 21), which carries hold delay cells that the top's own view
-needs. The plan's fourth means, an RTL patch, was not needed.
+needs. In run 21 the tready path reads +21.5 ps in the top's sign-off, whose worst setup path
+is now scan_in[7] into its head flop (+19.5 ps). The plan's fourth means, an RTL patch, was not
+needed.
 
 Run 20's full sign-off failed on static drop, VSS 2.56% at (182.1, 104.2): the 264 drivers of
 pass_out stood in the lowest spine rows of the pass-through corridor, where the grid has no M7
