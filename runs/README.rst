@@ -227,8 +227,20 @@ figures there are not final. Overflow and DRC are empty until a run routes.
      - 0
      - +9.4
      - none
-     - @DRC21@
-     - @CELLS21@
+     - 0
+     - 30,692 cells placed, 122,707 over both levels, IR 1.98%, 250.0 mW
+   * - 22
+     - 7804f91
+     - both, ECO, grade
+     - release 1.2 run from a clean clone: SIGNOFF PASS with --release for garut_row_lane,
+       garut_ecc, garut_ecc-eco1, garut_row_lane-g1100 and garut_ecc-g1100, every own check of
+       the three tops passes, all five layouts byte for byte
+     - +66.5 / +81.6; grade +19.7 / +19.5, flat +2.5
+     - 0
+     - +9.8 / +10.5; grade +12.3 / +9.4
+     - none
+     - 0
+     - grade 122,707 cells, IR 0.44% / 1.98%, 250.0 mW
 
 Records: 01_rtl_bench.rst, 02_mutants_front_end.rst, 03_mutants.rst, 04_lane_place.rst,
 05_top_place.rst, 06_lanes.rst, 07_lane_route.rst, 08_lane_signoff.rst, garut_ecc_signoff.rst

@@ -5,9 +5,10 @@ flash page, a frame of 256 rows of 160 bits, as a generalized concatenated code:
 shortened BCH codeword over GF(2^8) that is first decoded with t = 3, the rows' stage symbols
 form a binary quasi-cyclic LDPC code of 4 by 32 circulants of size 64 that is decoded by layered
 offset min-sum, and rows whose stage symbol changed are decoded again with t = 4. It is built in
-ASAP7 at 1.0 GHz as a top level (garut_ecc) with four copies of a hardened row-lane partition
+ASAP7 as a top level (garut_ecc) with four copies of a hardened row-lane partition
 (garut_row_lane) around a spine of top logic and SRAMs, and sustains one frame per 1,024 core
-cycles.
+cycles. Release 1.1 runs at 1.0 GHz, and release 1.2 is a grade of the same block at 1.1 GHz
+that drops in where release 1.1 stands.
 
 ![routed top level](doc/images/garut_ecc.png)
 
@@ -17,11 +18,28 @@ between the pairs the spine with its row-flag SRAMs in the west, its check-state
 in the east and its logic, flip-flops and bus repeaters between them. The green outline marks
 the 264 pass-through wires on M7, which run from the north edge over the channel to their two
 stations in the spine and on to the south edge. doc/images/garut_ecc_eco1.png marks where the
-ECO of release 1.1 put its cells.
+ECO of release 1.1 put its cells, and doc/images/garut_ecc_g1100.png shows the 1.1 GHz grade's
+top, with FRAME_FLIPS's registers in the strip east of the check-state memories and the
+pass-through's output drivers spread over the middle of the spine.
 
 ## Releases
 
 Releases are named by their commit; tags are not kept.
+
+Release 1.2 is commit 7804f91, the 1.1 GHz grade. It is release 1.1's function (release 1.0's
+RTL with ECO 1's patch) and bench, synthesized and laid out again with clk at 909 ps in release
+1.1's outline, macro places, pins, pin order, grid, bump plan and layers. Its configurations
+garut_row_lane-g1100 and garut_ecc-g1100 include the locked limits of their level, add the goal
+period_ns at most 0.9091, and keep the ports, pins, pin order and outline of release 1.1's final
+DEFs in a [frozen] table, so that sign-off holds the drop-in claim. The grade builds beside the
+releases in build/g1100 from the same scripts, with the period of clk as CLK_PERIOD in the
+constraints and every stage (runs/17_grade.rst). From a clean clone with an empty build folder,
+one `make signoff` with `signoff run --release` rebuilt release 1.0, ECO 1 and the grade, each
+final DEF byte for byte as its own run made it, and gave SIGNOFF PASS for all five
+configurations, with every own check of the three tops passing, in 2 h 10 min
+(runs/22_release_1_2.rst). The clone was started at db7ce62 and fast-forwarded once, before any
+top-level sign-off, to 7804f91, which adds only the grade top's recorded figures. The hand-off
+holds both grades. Later commits change documents and run records only.
 
 Release 1.1 is commit e73a40a (ECO 1). It adds one read-only register, FRAME_FLIPS at 0x044,
 which gives the number of locations flipped over the last frame that left egress and the
@@ -42,42 +60,50 @@ Release 1.0 is commit 94a6615: both levels signed off (runs/14_release.rst).
 
 ## Targets
 
-| Target | Limit | Measured | Run |
+| Target | Release 1.1 (1.0 GHz) | Release 1.2, 1.1 GHz grade | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, setup | 1.0 ns | partition +66.5 ps, top +81.6 ps (release 1.0's top +83.1 ps); flat across both levels +45.6 ps | sign-off runs; make eco-layout-checks |
-| Hold at every corner | 0 | partition +9.8 ps, top +10.5 ps; flat +10.5 ps | sign-off runs; make eco-layout-checks |
-| Frame period at 32 lanes, one row in eight decoded again | at most 1,024 cycles | 977 cycles, 32 rows a frame decoded again | bench run workload, FIGURE frame_cycles and redecoded_rows |
-| Pass-through latency | exactly 2 cycles | 2 cycles | bench run workload; final netlists, make eco-sim-checks |
-| Outer loop | at most 6 cycles | 6 cycles in all four partitions | final netlists, make eco-sim-checks |
-| Static IR drop, partition / top | 0.5% / 2.5% | 0.40% / 2.20% | sign-off runs |
-| Power, top with partitions | none | 232.6 mW (estimate) | top sign-off run, workload activity |
-| Partition cells (planned 26,000) | 52,000 in the limits | 27,199 after synthesis, 34,145 placed | partition sign-off run |
-| Top cells (planned 16,000) | 32,000 in the limits | 13,997 after synthesis, 30,715 placed (210 added by the ECO) | ECO sign-off run |
-| Outline, partition / top | 17,770 / 92,700 um2 | 17,762 / 92,687 um2 (174.96 x 101.52, 362.88 x 255.42 um) | sign-off goals |
-| Partition utilization at RTL freeze | 52% | 51.9% of the synthesized cells | outline script, make targets |
-| Channel between partitions | at most 12 um | 10.75 um | make targets |
-| SLVT share | at most 32% | partition 1.2%, top 7.9% | make targets |
-| Port-register skew across both levels | sign-off's bar, 50 ps at 1 GHz | 31.6 ps; top and partitions 9.2 ps apart (target 30 ps) | make targets |
-| Router violations, DRC | 0 | 0 and 0 at both levels | sign-off runs |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels, the patched RTL included | sign-off runs |
-| Mutants caught, all / control | 85% / 70% | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 | sign-off runs |
-| ECO: released cells moved, removed; cells added | 0, 0; at most 400 | 0, 0; 210 (none resized), 373 nets rerouted | ECO sign-off, frozen and goals |
+| Core clock at SS, 0.63 V, 100 C, setup | 1.0 ns: partition +66.5 ps, top +81.6 ps (release 1.0's top +83.1 ps); flat across both levels +45.6 ps | 909 ps: partition +19.7 ps, top +19.5 ps; flat +2.5 ps | sign-off runs; make eco-layout-checks, grade-layout-checks |
+| Hold at every corner, at least 0 | partition +9.8 ps, top +10.5 ps; flat +10.5 ps | partition +12.3 ps, top +9.4 ps; flat +9.4 ps | sign-off runs; flat timing |
+| reg_clk, every other clk edge | 2,000 ps | 1,818 ps, high for 454.5 ps; flat setup +158.7 ps, hold +11.7 ps | flat timing |
+| Frame period at 32 lanes, one row in eight decoded again, at most 1,024 cycles | 977 cycles, 32 rows a frame decoded again | 977 cycles, the same bench | bench run workload, FIGURE frame_cycles and redecoded_rows |
+| Pass-through latency, exactly 2 cycles | 2 cycles | 2 cycles | final netlists, make eco-sim-checks, grade-sim-checks |
+| Outer loop, at most 6 cycles | 6 cycles in all four partitions | 6 cycles in all four partitions | final netlists |
+| Static IR drop, partition / top, at most 0.5% / 2.5% | 0.40% / 2.20% | 0.44% / 1.98% | sign-off runs |
+| Power, top with partitions | 232.6 mW (estimate) | 250.0 mW (estimate) | top sign-off run, workload activity |
+| Partition cells (planned 26,000; 52,000 in the limits) | 27,199 after synthesis, 34,145 placed | 27,206 after synthesis, 33,777 placed | partition sign-off run |
+| Top cells (planned 16,000; 32,000 in the limits) | 13,997 after synthesis, 30,715 placed (210 added by the ECO) | 13,971 after synthesis, 30,692 placed | top sign-off run |
+| Outline, partition / top, 17,770 / 92,700 um2 | 17,762 / 92,687 um2 (174.96 x 101.52, 362.88 x 255.42 um) | the same; ports, pins, pin order and outline of release 1.1 kept | sign-off goals and frozen |
+| Partition utilization at RTL freeze, 52% | 51.9% of the synthesized cells | release 1.1's outline | make targets |
+| Channel between partitions, at most 12 um | 10.75 um | 10.75 um | make targets |
+| SLVT share, at most 32% | partition 1.2%, top 7.9% | partition 2.2%, top 9.7% | make targets |
+| Port-register skew across both levels, sign-off's bar (5% of the period) | 31.6 ps against 50 ps; top and partitions 9.2 ps apart | 31.0 ps against 45.45 ps; top 10.0 ps before the partitions | make targets |
+| Router violations, DRC | 0 and 0 at both levels | 0 and 0 at both levels | sign-off runs |
+| Coverage, lines and branches, 90% | 100% and 100% at both levels | 100% and 100% at both levels | sign-off runs |
+| Mutants caught, all / control, 85% / 70% | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 (the same survivors as release 1.1) | sign-off runs |
+| ECO: released cells moved, removed; cells added, at most 400 | 0, 0; 210 (none resized), 373 nets rerouted | | ECO sign-off, frozen and goals |
 
-All figures come from the release 1.1 run (runs/16_release_1_1.rst) on commit e73a40a. Figures
-that rest on the memories' typical-only views (paths through the macros, power, IR drop) are
-estimates.
+All figures come from the release 1.2 run (runs/22_release_1_2.rst) on commit 7804f91, which
+rebuilt release 1.1 byte for byte beside the grade. Figures that rest on the memories'
+typical-only views (paths through the macros, power, IR drop) are estimates.
 
 ## Status
 
-Closed: both levels and the ECO'd top signed off from one clean `make signoff` (SIGNOFF PASS
-with `--release` for garut_row_lane, garut_ecc and garut_ecc-eco1), with flat timing of both
-levels, the targets that sign-off does not measure, the scan flush through all chains with the
-new registers on them, the four-state runs, both fixed latencies, the proofs of the surviving
-mutants, the hand-off views with their read-back check, and the bus plan, port budgets and pin
-order held to the ECO'd layout. The bench checks FRAME_FLIPS after every frame of six runs,
-across a core reset in mid-egress, after each reset and counter clear, and at the very edge that
-accepts a frame's last beat; ten wrong copies of the change are each failed by some run
-(`make eco-bench-negative`). The review entries R26 to R30 are closed.
+Closed: release 1.0's two levels, the ECO'd top and the 1.1 GHz grade's two levels signed off
+from one clean `make signoff` (SIGNOFF PASS with `--release` for garut_row_lane, garut_ecc,
+garut_ecc-eco1, garut_row_lane-g1100 and garut_ecc-g1100), with flat timing of both levels of
+each top, the targets that sign-off does not measure, the scan flush through all chains, the
+four-state runs, both fixed latencies, the proofs of the surviving mutants, the hand-off views of
+release 1.1 and of the grade with their read-back checks, and the bus plan, port budgets and
+pin order held to the ECO'd layout and to the grade's. The bench checks FRAME_FLIPS after every
+frame of six runs, across a core reset in mid-egress, after each reset and counter clear, and at
+the very edge that accepts a frame's last beat; ten wrong copies of the change are each failed
+by some run (`make eco-bench-negative`). The review entries R26 to R32 and S1 to S6 are closed.
+
+The grade closed without an RTL patch. Its clock-gated registers loaded from m_axis_tready
+(FRAME_FLIPS) sit beside that pin, each chain enters u_lane0 through one flop of the top beside
+its scan_in pin, the partition's port budgets are set per group, and the pass-through's output
+drivers are spread over the spine, where gathered in the corridor they dropped VSS by 2.56%
+(runs/17_grade.rst, review S1 to S6).
 
 RTL freeze: commit bfd4acf, and the RTL of rtl/ has not changed since; release 1.1's change
 stands in eco/. At freeze the partition's outline is 174.96 x 101.52 um (17,762 um2), derived at
@@ -86,6 +112,16 @@ stands in eco/. At freeze the partition's outline is 174.96 x 101.52 um (17,762 
 
 Open and known weaknesses, none of which sign-off fails:
 
+- The grade's flat setup margins are thin: +2.5 ps from scan_in to the chains' head flops, a
+  path made of hold delay cells that the top's own view needs, +4.2 ps from m_axis_tready to
+  FRAME_FLIPS.running_max and +5.8 ps from s_axis into ingress. Flat timing counts input delays
+  from the mean clock arrival of both levels, which the partitions' registers set 14 ps after
+  the top's own mean, so it reads these inputs about 17 ps worse than the top's sign-off.
+- On the grade's top side of the partition budgets, scan_in reads -15.2 ps at SS on the hops
+  between partitions (flat +137.5 ps); scan_in is timed in functional mode, where it has no use.
+- The grade's chain heads are u_egress's row_read registers, so u_lane0's scan_in pins hang on
+  functional nets; sign-off's equivalence holds those pins at 0, which rests on the partition's
+  own equivalence showing its outputs free of scan_in with scan_en at 0.
 - Mutant top 99 survives (number 25 in the ECO's configuration, whose new module moves the
   numbering). It changes the order in which the row flags write reports that wait for the bank
   in the same cycles, and a miter shows the difference at frame 8, at the top's ports only
@@ -102,11 +138,13 @@ Open and known weaknesses, none of which sign-off fails:
 - The workload's 32 rows a frame are all of one kind (first pass failed, stage symbol kept);
   rows whose stage symbol the outer code corrects are covered by random_load and redecode at
   6 or fewer a frame.
-- Hold at the fast corner is the thinnest margin, +10.5 ps, at scan inputs of the merge's
-  registers in flat timing.
-- The port budgets leave the top's side of scan_in 49.2 ps short of its 650 ps at SS in
-  functional mode (flat +87.3 ps).
-- The centre cut carries 1,216 wires, a fifth more than planned, 254 of them on M2.
+- Hold at the fast corner is the thinnest margin: +10.5 ps in release 1.1, at scan inputs of
+  the merge's registers, and +9.4 ps in the grade, at scan inputs of the row flags' registers,
+  both in flat timing.
+- In release 1.1 the port budgets leave the top's side of scan_in 49.2 ps short of its 650 ps
+  at SS in functional mode (flat +87.3 ps).
+- The centre cut carries 1,216 wires in release 1.1 and 1,191 in the grade, a fifth more than
+  planned, about 250 of them on M2.
 - The top's scan chains run through the partitions first and end in the top's own flops, an
   order the plan lists the other way round; scan_out then leaves from a top register. The ECO's
   29 registers lie in one chain of the top's own segment.
@@ -122,13 +160,14 @@ Open and known weaknesses, none of which sign-off fails:
 ## Hand-off
 
 `make signoff` ends with `make handoff`, which writes build/handoff/ from the ECO'd top and the
-release's partition: the top's GDS with the partitions merged in, LEF, Liberty at the slow,
-typical and fast corners, netlists, SPEF and SDC of both levels, and MANIFEST.json with every
-file's size and checksum, the commit, the sign-off runs (the ECO's, the release top's it started
-from, and the partition's) and the top's origin. It then reads the views back
-(`make check-handoff`). The integration notes describe the views, the outline and pins, power,
-clocks, resets, scan, the pass-through and the budgets; doc/pin_order.rst, doc/budgets.rst and
-doc/bus_plan.rst are generated from the ECO'd layout and checked against it.
+release's partition, and build/handoff_g1100/ from the grade's two levels: for each, the top's
+GDS with the partitions merged in, LEF, Liberty at the slow, typical and fast corners, netlists,
+SPEF and SDC of both levels (the grade's at 909 ps), and MANIFEST.json with every file's size
+and checksum, the commit, the sign-off runs and the top's origin. It then reads each set back
+(`make check-handoff`, `make grade-check-handoff`). The integration notes describe the views,
+the outline and pins, power, clocks, resets, scan, the pass-through and the budgets, and what
+differs between the grades; doc/pin_order.rst, doc/budgets.rst and doc/bus_plan.rst are
+generated from the ECO'd layout and from the grade's, and checked against both.
 
 ## Use
 
@@ -143,7 +182,8 @@ The test command, which CI runs:
 
 It runs the model's tests, checks that the cases regenerate, runs `signoff --only
 lock,design,bench,coverage,mutants` for garut_row_lane, garut_ecc and the ECO's configuration
-(on the patched copy that `make eco-sources` makes), the partition through placement with its
+(on the patched copy that `make eco-sources` makes) and `signoff --only lock,design,bench` for
+both configurations of the grade, the partition through placement with its
 flow and floorplan checks and equivalence, `signoff --early` at both levels, the bench at 16, 32
 and 64 lanes with the workload's frame period at each, and the unit benches
 (`make unit-benches`), and ends with a count of passed and failed steps.
@@ -153,16 +193,19 @@ The whole hand-off build, from a clean checkout, is
     make signoff
 
 It builds the partition from RTL to GDS with its views and runs its full sign-off, builds the
-top against those views and the partition's GDS, then runs the top's full sign-off beside the
-ECO (`make eco`: the patched RTL synthesized, the new cells placed and routed on the top's routed
-database, the GDS merged) and the ECO's sign-off (`make signoff-eco`). It then runs the
-project's own checks of both tops (`make layout-checks` and `eco-layout-checks`: flat timing,
-targets, bus plan; `make sim-checks` and `eco-sim-checks`: four-state runs, scan flush, fixed
-latencies), the proofs of the surviving mutants (`make mutant-proofs`), writes and reads back the
-hand-off views (`make handoff`), and holds the bus plan, the port budgets and the pin order in
-doc/ to the ECO'd layout (`make eco-doc-checks`). `SIGNOFF_ARGS=--release` applies the release
-bars. The layout stages and the ECO always run on 8 threads, because their results depend on
-the thread count.
+top against those views and the partition's GDS, and applies the ECO to the top's routed
+database (`make eco`: the patched RTL synthesized, the new cells placed and routed, the GDS
+merged). Beside these it builds the grade's partition and top at 909 ps in build/g1100 (`make
+grade-lane`, `grade-views`, `grade-top`) and runs the grade partition's sign-off. It then runs
+the sign-off of the release's top, of the ECO and of the grade's top side by side, the
+project's own checks of the three tops (`make layout-checks`, `eco-layout-checks` and
+`grade-layout-checks`: flat timing, targets, bus plan; `make sim-checks`, `eco-sim-checks` and
+`grade-sim-checks`: four-state runs, scan flush, fixed latencies), the proofs of the surviving
+mutants (`make mutant-proofs`), writes and reads back both hand-offs (`make handoff`), and holds
+the bus plan, the port budgets and the pin order in doc/ to the ECO'd layout and to the grade's
+(`make eco-doc-checks`, `grade-doc-checks`). `SIGNOFF_ARGS=--release` applies the release bars.
+The layout stages and the ECO always run on 8 threads, because their results depend on the
+thread count.
 
 | Folder | Content |
 |---|---|
@@ -172,7 +215,7 @@ the thread count.
 | model/ | Python reference model; tests/model its tests, tests/cases the bench's cases |
 | tb/ | top-level testbench |
 | constraints/ | SDC by level and mode |
-| flow/, scripts/ | layout scripts and settings, the ECO's layout session, project checks |
+| flow/, scripts/ | layout scripts and settings, the ECO's layout session, the grade's settings (CLK_PERIOD = 909), project checks |
 | signoff/ | sign-off configurations and the locked limits |
 | tools/ | everything that names the implementation tools |
 | runs/ | table and records of runs |
