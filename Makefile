@@ -283,6 +283,9 @@ include scripts/handoff.mk
 # the 1.1 GHz grade
 include scripts/grade.mk
 include scripts/grade_checks.mk
+# the low-power revision
+include scripts/lp.mk
+include scripts/spare_checks.mk
 
 # Both levels from RTL to GDS with their sign-off runs, the ECO on the top's routed database
 # with its own sign-off run, and the 1.1 GHz grade of both levels beside them; then the

@@ -81,6 +81,13 @@ export TOP_SPREAD_PORTS = pass_out*
 export TOP_SPREAD_BOX = 152.0 103.7 211.0 122.6
 export TOP_SPREAD_LEVELS = 8
 endif
+# The low-power revision's spare cells stand in groups on a grid of 13 by 2 tiles over the core,
+# whose rows lie in the spine alone, and stay off the scan chains.
+ifeq ($(GARUT_REVISION),lp)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GARUT_ROOT)/flow/scripts/spare_cells.tcl
+export SPARE_GRID = 13 2
+export SCAN_EXCLUDE = spare_*
+endif
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
@@ -102,6 +109,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 # delay cells for hold repair, which the platform bars with the other xp cells
 export TOP_HOLD_CELLS = HB*xp67_ASAP7_75t_*
+# The low-power revision: every memory clock pin is behind its own gate, which these hooks take
+# off the clock and join beside its memory once the tree stands.
+ifeq ($(GARUT_REVISION),lp)
+export PRE_CTS_TCL = $(GARUT_ROOT)/flow/scripts/lp_top_cts_pre.tcl
+export POST_CTS_TCL = $(GARUT_ROOT)/flow/scripts/lp_top_cts_post.tcl
+endif
 
 # global route, then repair on its parasitics in the hook
 export PRE_GLOBAL_ROUTE_TCL = $(GARUT_ROOT)/flow/scripts/top_grt_pre.tcl

@@ -57,3 +57,15 @@ export HOLD_SLACK_MARGIN = 15
 
 include $(GARUT_ROOT)/flow/garut_row_lane/cts.mk
 include $(GARUT_ROOT)/flow/garut_row_lane/route.mk
+
+# The low-power revision: every memory clock pin is behind its own gate, which the tree's hooks
+# take off the clock and join beside its memory once the tree stands. Spare cells stand in groups
+# on a grid of 9 by 4 tiles, which leaves no point of the cell area farther than 25 um from a
+# group, and stay off the scan chains.
+ifeq ($(GARUT_REVISION),lp)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GARUT_ROOT)/flow/scripts/spare_cells.tcl
+export SPARE_GRID = 9 4
+export SCAN_EXCLUDE = spare_*
+export PRE_CTS_TCL = $(GARUT_ROOT)/flow/garut_row_lane/lp_pre_cts.tcl
+export POST_CTS_TCL = $(GARUT_ROOT)/flow/garut_row_lane/lp_post_cts.tcl
+endif

@@ -7,6 +7,7 @@
 # INSTANCE/PIN and SCAN_ENTRY_FLOPS = n, the n flops on the clock port's own net nearest to
 # port scan_in[k] form a head that the port feeds and that drives that instance's input PIN[k],
 # so that the port's input delay ends at a flop beside it; the rest of the chain is unchanged.
+# Flops whose names match a pattern of SCAN_EXCLUDE (spare_*, say) stay off the chains.
 
 namespace eval garut_stitch {
   variable band 5.4
@@ -199,10 +200,20 @@ namespace eval garut_stitch {
     set not_last [expr {[info exists ::env(SCAN_NOT_LAST)] ? $::env(SCAN_NOT_LAST) : {}}]
     set tail [expr {[info exists ::env(SCAN_TAIL)] ? $::env(SCAN_TAIL) : "scan_out"}]
     set head [expr {[info exists ::env(SCAN_HEAD)] ? $::env(SCAN_HEAD) : ""}]
+    set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
 
     set flops {}
     foreach inst [$block getInsts] {
       if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set held 0
+        foreach pattern $exclude {
+          if {[string match $pattern [$inst getName]]} {
+            set held 1
+          }
+        }
+        if {$held} {
+          continue
+        }
         lassign [$inst getLocation] x y
         set row [expr {int($y / ($band * $dbu))}]
         set key [expr {$row % 2 ? -$x : $x}]
