@@ -269,7 +269,10 @@ def main():
             master = design.components.get(inst, ("",))[0]
             if pin not in ("QN", "Y", "Q"):
                 loads[net].append((inst, pin, master))
-    scan_flops = {n for n, c in design.components.items() if c[0].startswith("SDFH")}
+    # spare flops stay off the chains
+    excluded = config.get("SCAN_EXCLUDE", "").split()
+    scan_flops = {n for n, c in design.components.items() if c[0].startswith("SDFH")
+                  and not any(re.fullmatch(pattern.replace("*", ".*"), n) for pattern in excluded)}
     pin_net = {name: p[0] for name, p in design.pins.items()}
     si_by_net = defaultdict(list)
     qn_net = {}

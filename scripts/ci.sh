@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# runs every continuous-integration step in four parallel groups, goes on after a failure,
+# runs every continuous-integration step in five parallel groups, goes on after a failure,
 # and ends with a count
 set -u
 cd "$(dirname "$0")/.."
@@ -51,6 +51,16 @@ grade_group() {
     -j "$threads" --out build/signoff/ci_grade_top_function
 }
 
+# the low-power revision of both levels on its patched RTL and the same bench, and its partition
+# placed with spare cells and gated memory clocks, with the flow's own checks
+lp_group() {
+  step lp_lane_function signoff_partial signoff/garut_row_lane_lp.toml --only lock,design,bench \
+    -j "$threads" --out build/signoff/ci_lp_lane_function
+  step lp_top_function signoff_partial signoff/garut_ecc_lp.toml --only lock,design,bench \
+    -j "$threads" --out build/signoff/ci_lp_top_function
+  step lp_lane_flow make NUM_CORES="$threads" lp-place-lane
+}
+
 flow_group() {
   step lane_flow make NUM_CORES="$threads" place-lane check-floorplan
   step lane_equivalence make NUM_CORES="$threads" equivalence-lane
@@ -64,8 +74,9 @@ flow_group() {
 
 step model python3 -m pytest -q tests/model
 step cases bash -c "python3 model/generate_cases.py && git diff --exit-code --stat -- tests/cases"
-# the patched sources, which the ECO's and the grade's groups read
+# the patched sources, which the ECO's, the grade's and the revision's groups read
 step eco_sources make eco-sources
+step lp_sources make lp-sources
 
 function_group &
 function_pid=$!
@@ -75,7 +86,9 @@ eco_group &
 eco_pid=$!
 grade_group &
 grade_pid=$!
-wait $function_pid $flow_pid $eco_pid $grade_pid
+lp_group &
+lp_pid=$!
+wait $function_pid $flow_pid $eco_pid $grade_pid $lp_pid
 
 echo
 while read -r verdict name seconds; do

@@ -1,0 +1,29 @@
+# spare cells of the low-power revision's final layouts: groups, ties, clocks and spread
+SPARE_LANE_DEF ?= $(LP_LANE_RESULTS)/6_final.def
+SPARE_TOP_DEF ?= $(LP_TOP_RESULTS)/6_final.def
+SPARE_TOP_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	$(LP_DIR)/$(TOP)/lane/$(LANE).lef
+
+# No point of a partition's cell area may lie farther than 25 um from a group. The group counts
+# follow the grids of the flow's settings: 9 by 4 tiles in the partition, of which four hold too
+# little cell area, and 13 by 2 along the top's spine. The top's limit on the gap between
+# neighbouring groups from west to east allows for the row-flag memories at the west end.
+SPARE_DISTANCE_UM = 25
+SPARE_LANE_GROUPS = 30
+SPARE_TOP_GROUPS = 26
+SPARE_TOP_GAP_UM = 40
+
+.PHONY: check-spares-lane check-spares-top check-spares-negative
+
+check-spares-lane: $(SPARE_LANE_DEF)
+	python3 scripts/check_spares.py --def $< --lef $(LANE_LEFS) --max-distance $(SPARE_DISTANCE_UM) \
+		--groups $(SPARE_LANE_GROUPS)
+
+check-spares-top: $(SPARE_TOP_DEF)
+	python3 scripts/check_spares.py --def $< --lef $(SPARE_TOP_LEFS) --max-distance $(SPARE_DISTANCE_UM) \
+		--groups $(SPARE_TOP_GROUPS) --spine --max-gap $(SPARE_TOP_GAP_UM)
+
+# the check fails on broken copies of the partition's DEF
+check-spares-negative: $(SPARE_LANE_DEF)
+	scripts/check_spares_negative.sh $< $(LANE_LEFS)
