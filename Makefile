@@ -285,6 +285,7 @@ include scripts/grade.mk
 include scripts/grade_checks.mk
 # the low-power revision
 include scripts/lp.mk
+include scripts/lp_checks.mk
 include scripts/spare_checks.mk
 
 # Both levels from RTL to GDS with their sign-off runs, the ECO on the top's routed database

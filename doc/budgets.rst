@@ -261,6 +261,18 @@ The report group is judged by its flat figure, +108.7 ps, since its worst inside
 figures lie on different pins and the layout session reads its output delays more harshly than
 sign-off does. Pin by pin, flat less inside and outside spans -10.0 to +13.0 ps.
 
+Low-power revision
+==================
+
+The low-power revision keeps the partition's ports and pins and release 1.1's clock of 1,000 ps,
+and lays out both levels again with its added clock gates and spare cells. The partition's SDC
+gives the top 650 ps of every group, as in release 1.1, and the figures are defined as above.
+They come from the revision's layouts and sign-off runs.
+
+.. tables of the low-power revision written by scripts/budgets.py
+
+.. end of the tables of the low-power revision written by scripts/budgets.py
+
 Making the tables
 =================
 
@@ -277,3 +289,7 @@ the name of the reference register from the partition's session of that corner.
 fails when the grade's tables differ from them, or when the sessions timed clk at another
 period. ``make grade-doc-update`` rewrites the grade's tables, between the markers that name the
 grade.
+
+``make lp-budgets`` runs them on the revision's layouts, timed at 1,000 ps, and holds the
+revision's tables to them in the same way. ``make lp-doc-update`` rewrites those tables, between
+the markers that name the revision.

@@ -399,6 +399,19 @@ The port registers see the clock within 31.0 ps of their common mean (at
 u_lane3/u_row_buffer.report_flags[0]), against sign-off's bar of 45.45 ps at 909 ps, and the
 top's registers arrive 10.0 ps before the partitions' on average.
 
+Low-power revision
+==================
+
+The low-power revision keeps the outline, macro places, pins, pin order and layers of release
+1.1 and its clock of 1,000 ps. Both levels are laid out again with the revision's added clock
+gates and spare cells, so the buses are routed anew. The tables below come from the revision's
+routed top and the flat timing of both of its levels, and they are held to that layout as the
+tables above are to release 1.1's top.
+
+.. tables of the low-power revision written by scripts/bus_plan.py
+
+.. end of the tables of the low-power revision written by scripts/bus_plan.py
+
 Making the tables
 =================
 
@@ -417,6 +430,10 @@ It fails when the wires at a cut exceed its usable tracks.
 ``make grade-bus-plan`` does the same on the grade's layouts, with CLK_PERIOD=909 for the flat
 session, and ``make grade-doc-update`` and ``make grade-doc-checks`` write and check the
 grade's tables, between the markers that name the grade.
+
+``make lp-bus-plan`` does the same on the revision's layouts, and ``make lp-doc-update`` and
+``make lp-doc-checks`` write and check the revision's tables, between the markers that name the
+revision.
 
 The tables give hold at the slow corner only. Hold at the fast corner is in the flat timing
 report of both levels (``make flat-timing``).

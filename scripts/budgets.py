@@ -32,11 +32,16 @@ GROUPS = (
 )
 
 
+# the name of each revision in its markers; a speed grade is named by its own name
+REVISIONS = {"lp": "low-power revision"}
+
+
 def markers(grade):
-    # a grade's tables stand beside the release's, between comments that carry its name
+    # a grade's or revision's tables stand beside the release's, between comments that carry its name
     if grade:
-        return (f".. tables of the {grade} grade written by scripts/budgets.py",
-                f".. end of the tables of the {grade} grade written by scripts/budgets.py")
+        name = REVISIONS.get(grade, f"{grade} grade")
+        return (f".. tables of the {name} written by scripts/budgets.py",
+                f".. end of the tables of the {name} written by scripts/budgets.py")
     return ".. tables written by scripts/budgets.py", ".. end of the tables written by scripts/budgets.py"
 
 
@@ -173,7 +178,8 @@ def main():
     mode = parser.add_mutually_exclusive_group(required=True)
     mode.add_argument("--update", help="document whose tables are replaced")
     mode.add_argument("--check", help="document whose tables must equal those written")
-    parser.add_argument("--grade", help="a speed grade, whose tables stand in a part of the document named for it")
+    parser.add_argument("--grade", help="a speed grade or revision, whose tables stand in a part of the document "
+                        "named for it")
     parser.add_argument("--period", type=float, help="the period of clk in ps that the sessions must have timed")
     args = parser.parse_args()
     begin_marker, end_marker = markers(args.grade)

@@ -805,7 +805,8 @@ def main():
     parser.add_argument("--output", required=True, help="file for the tables")
     parser.add_argument("--update", help="document whose generated part is replaced by the tables")
     parser.add_argument("--check", help="document whose generated part must equal the tables")
-    parser.add_argument("--grade", help="a speed grade, whose tables stand in a part of the document named for it")
+    parser.add_argument("--grade", help="a speed grade or revision, whose tables stand in a part of the document "
+                        "named for it")
     args = parser.parse_args()
 
     for path in [args.def_file, args.pins] + args.lef + ([args.guides] if args.guides else []):
@@ -927,7 +928,7 @@ def main():
     if args.update:
         update(args.update, lines)
     if args.check:
-        faults += stale(args.check, lines, "make grade-doc-update" if args.grade else "make bus-plan BUS_PLAN_UPDATE=1")
+        faults += stale(args.check, lines, variant(args.grade)[1] if args.grade else "make bus-plan BUS_PLAN_UPDATE=1")
 
     stage = "routed" if routed else "global-routed" if guided else "placed"
     print(f"bus_plan: {len(bits)} bus bits in {len(groups)} groups, {stage} design")
@@ -945,11 +946,20 @@ def place(points, units):
     return f"({micron(statistics.median(xs), units)}, {micron(statistics.median(ys), units)})"
 
 
+# the name of each speed grade or revision in its markers, and the target that rewrites its tables
+VARIANTS = {"lp": ("low-power revision", "make lp-doc-update")}
+
+
+def variant(grade):
+    return VARIANTS.get(grade, (f"{grade} grade", "make grade-doc-update"))
+
+
 def markers(grade):
-    # a grade's tables stand beside the release's, between comments that carry its name
+    # a grade's or revision's tables stand beside the release's, between comments that carry its name
     if grade:
-        return (f".. tables of the {grade} grade written by scripts/bus_plan.py",
-                f".. end of the tables of the {grade} grade written by scripts/bus_plan.py")
+        name = variant(grade)[0]
+        return (f".. tables of the {name} written by scripts/bus_plan.py",
+                f".. end of the tables of the {name} written by scripts/bus_plan.py")
     return ".. tables written by scripts/bus_plan.py", ".. end of the tables written by scripts/bus_plan.py"
 
 

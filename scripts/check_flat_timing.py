@@ -43,26 +43,33 @@ def read_report(path):
 
 
 def judge_period(edges, periods):
-    # Each setup path launched by a rising edge of a clock at 0 and captured by the same clock
-    # must be captured one period later, so that a report timed at another period fails.
+    # Every rising edge of a clock at the launch or capture of a setup path must lie a whole number
+    # of that clock's periods from 0, and a path launched by a clock at 0 and captured by the same
+    # clock must be captured one period later, so that a report timed at another period fails.
     faults = []
     seen = {}
     for path in edges:
         if len(path) != 2:
             faults.append(f"a setup path with {len(path)} clock edges")
             continue
+        for clock, direction, time in path:
+            if clock not in periods or direction != "rise":
+                continue
+            seen.setdefault(clock, set()).add(time)
+            cycles = round(time / periods[clock])
+            if abs(time - cycles * periods[clock]) > 0.05:
+                faults.append(f"{clock} rises at {time:.1f} ps, not a multiple of {periods[clock]:.1f}")
         (launch, launch_edge, launch_time), (capture, capture_edge, capture_time) = path
         if launch != capture or launch not in periods or launch_time != 0 or \
                 (launch_edge, capture_edge) != ("rise", "rise"):
             continue
-        seen.setdefault(launch, set()).add(capture_time)
         if abs(capture_time - periods[launch]) > 0.05:
             faults.append(f"{launch} captured at {capture_time:.1f} ps, not {periods[launch]:.1f}")
     if not seen:
-        faults.append(f"no setup path from a clock of {', '.join(sorted(periods))} to itself")
-    measured = ", ".join(f"{clock} {' and '.join(f'{time:.1f}' for time in sorted(times))} ps"
+        faults.append(f"no setup path from or to a clock of {', '.join(sorted(periods))}")
+    measured = ", ".join(f"{clock} {' and '.join(f'{time:.1f}' for time in sorted(times) if time) or '0.0'} ps"
                          for clock, times in sorted(seen.items()))
-    return measured, sorted(set(faults))
+    return measured, sorted(set(faults)), set(seen)
 
 
 def judge(kind, lines):
@@ -113,6 +120,7 @@ def main():
         periods[match.group(1)] = float(match.group(2))
 
     failed = False
+    checked = set()
     for path in args.reports:
         name = os.path.splitext(os.path.basename(path))[0].replace("_", " ")
         if not os.path.exists(path):
@@ -124,7 +132,8 @@ def main():
         if header is not None:
             name = " ".join(header)
         if periods:
-            measured, faults = judge_period(edges, periods)
+            measured, faults, seen = judge_period(edges, periods)
+            checked |= seen
             verdict = "FAIL (" + "; ".join(faults) + ")" if faults else "PASS"
             print(f"{name} period: {measured or 'no figures'}  {verdict}")
             failed = failed or bool(faults)
@@ -137,6 +146,11 @@ def main():
             verdict = "FAIL (" + "; ".join(faults) + ")" if faults else "PASS"
             print(f"{name} {kind}: {measured or 'no figures'}  {verdict}")
             failed = failed or bool(faults)
+    # every clock given a period must be seen on a setup path of some report
+    unseen = sorted(set(periods) - checked)
+    if unseen:
+        print(f"periods: no setup path of {', '.join(unseen)} in any report  FAIL")
+        failed = True
     print(f"flat timing: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 

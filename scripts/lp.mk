@@ -75,6 +75,27 @@ signoff-lp-top: lp-top
 lp: lp-views
 	$(MAKE) lp-top
 
+# The revision's hand-off beside release 1.1's and the grade's: the same views from the revision's
+# layouts and runs, in build/handoff_lp, with a read-back check of its own. make handoff builds all
+# three sets; the revision's own sub-make builds its set alone.
+LP_HANDOFF_DIR = $(HANDOFF_DIR)_$(LP)
+LP_HANDOFF_WORK = $(HANDOFF_WORK)_$(LP)
+LP_ORIGIN = the low-power revision: release 1.1's RTL with ECO 1's patch and the revision's clock gates, laid out again at 1,000 ps in release 1.1's outline, pins and grid, with spare cells
+
+.PHONY: lp-handoff lp-check-handoff
+
+lp-handoff:
+	$(lp_make) handoff HANDOFF_DIR=$(LP_HANDOFF_DIR) HANDOFF_WORK=$(LP_HANDOFF_WORK) \
+		HANDOFF_TOP_RESULTS=$(LP_TOP_RESULTS) HANDOFF_TOP_ODB=$(LP_TOP_RESULTS)/6_final.odb \
+		HANDOFF_TOP_RUN=$(LP_TOP_SIGNOFF_OUT) HANDOFF_TOP_BASE_RUN= HANDOFF_TOP_ORIGIN="$(LP_ORIGIN)"
+
+lp-check-handoff:
+	$(lp_make) check-handoff HANDOFF_DIR=$(LP_HANDOFF_DIR)
+
+ifneq ($(GRADE_SUBMAKE),1)
+handoff: lp-handoff
+endif
+
 # the revision's own hooks restart the stages that read them; the partition places its spare
 # cells in the first placement stage, which its restarts reach through the floorplan's inputs
 ifeq ($(GARUT_REVISION),lp)

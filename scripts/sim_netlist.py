@@ -4,13 +4,19 @@
 cells   writes the kit's cell models for the LVT and SLVT flavours, which the kit ships for RVT
         alone, and prints the list of model files to read
 chains  traces every scan chain of a stitched netlist from scan_in[k] to scan_out[k], through
-        buffers, inverters and hardened blocks, and prints its length and polarity
+        buffers, inverters and hardened blocks, and prints its length and polarity; spare flops,
+        named by a pattern, must lie on no chain
+memory-clocks
+        writes the module garut_memory_clock_check, bound into the scan shift testbench, which
+        counts the rising edges at every memory clock pin of the netlists against those of the
+        shift clock
 taps    writes the module garut_latency_taps, which gives the outer loop's registers of the top
         and of the four partitions as vectors, read from the netlists' flops by hierarchical names
         or from the RTL
 """
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -199,7 +205,7 @@ class Nets:
         self.parent[self.find(first)] = self.find(second)
 
 
-def trace_module(modules, name, traced):
+def trace_module(modules, name, traced, spare=None):
     if name in traced:
         return traced[name]
     module = modules[name]
@@ -265,7 +271,7 @@ def trace_module(modules, name, traced):
             else:
                 index, bit = element
                 cell, instance, pins = module.instances[index]
-                inner = trace_module(modules, cell, traced)
+                inner = trace_module(modules, cell, traced, spare)
                 inner_length, inner_inverted, _ = inner["chains"][bit]
                 length += inner_length
                 inverted ^= inner_inverted
@@ -273,26 +279,44 @@ def trace_module(modules, name, traced):
                 net = nets.find(outputs[len(outputs) - 1 - bit])
         chains.append((length, inverted, flops_here))
 
-    result = {"chains": chains, "flops": len(flops), "on_chain": len(on_chain)}
+    # spare flops are the base layers' reserve and must stay off the chains; every other flop
+    # must be on one
+    def is_spare(index):
+        return spare is not None and fnmatch.fnmatchcase(module.instances[index][1], spare)
+
+    spares = [index for index in flops if is_spare(index)]
+    off_chain = [module.instances[index][1] for index in flops if index not in on_chain and not is_spare(index)]
+    spares_on_chain = [module.instances[index][1] for index in spares if index in on_chain]
+    result = {"chains": chains, "flops": len(flops), "on_chain": len(on_chain), "spares": len(spares),
+              "off_chain": off_chain, "spares_on_chain": spares_on_chain}
     traced[name] = result
     return result
 
 
-def report_chains(top, paths):
+def report_chains(top, paths, spare=None):
     modules = parse(paths)
     if top not in modules:
         sys.exit(f"module {top} is not in {' '.join(paths)}")
     traced = {}
     try:
-        result = trace_module(modules, top, traced)
+        result = trace_module(modules, top, traced, spare)
     except (ValueError, KeyError) as error:
         sys.exit(f"chain trace: {error}")
     for name, block in traced.items():
-        print(f"# {name}: {block['on_chain']} of {block['flops']} scan flops on its own chain segments")
+        spares = f", {block['spares']} spare flops ({spare})" if spare is not None else ""
+        print(f"# {name}: {block['on_chain']} of {block['flops']} scan flops on its own chain segments{spares}")
     for chain, (length, inverted, _) in enumerate(result["chains"]):
         print(f"chain {chain} length {length} inverted {int(inverted)}")
-    if any(block["on_chain"] != block["flops"] for block in traced.values()):
-        sys.exit("chain trace: some scan flops lie on no chain")
+    faults = []
+    for name, block in traced.items():
+        if block["off_chain"]:
+            faults.append(f"{name}: {len(block['off_chain'])} scan flops lie on no chain, such as "
+                          f"{block['off_chain'][0]}")
+        if block["spares_on_chain"]:
+            faults.append(f"{name}: {len(block['spares_on_chain'])} spare flops lie on a chain, such as "
+                          f"{block['spares_on_chain'][0]}")
+    if faults:
+        sys.exit("chain trace: " + "; ".join(faults))
 
 
 # registers of the outer loop, as (vector, level, register, width)
@@ -371,6 +395,78 @@ def write_taps(scope, top, lane, paths, rtl):
     print("\n".join(lines))
 
 
+# memory clock pins of each macro
+MEMORY_CLOCKS = {
+    "fakeram7_64x256": ("clk",),
+    "fakeram7_256x32": ("clk",),
+    "fakeregfile_64x64": ("rclk", "wclk"),
+}
+
+
+def memory_pins(modules, name, path):
+    """Lists (instance path, pin) of every memory clock pin below a module, through its blocks."""
+    found = []
+    for cell, instance, pins in modules[name].instances:
+        if cell in MEMORY_CLOCKS:
+            found += [(path + [instance], pin) for pin in MEMORY_CLOCKS[cell]]
+        elif cell in modules:
+            found += memory_pins(modules, cell, path + [instance])
+    return found
+
+
+def write_memory_clocks(top, paths, bench, scope, clock, enable):
+    modules = parse(paths)
+    if top not in modules:
+        sys.exit(f"memory clocks: module {top} is not in {' '.join(paths)}")
+    pins = memory_pins(modules, top, [])
+    if not pins:
+        sys.exit(f"memory clocks: {top} has no memory clock pin")
+
+    lines = ["`timescale 1ns/1ps", "", "module garut_memory_clock_check;", ""]
+    lines += [f"  localparam int PINS = {len(pins)};", "",
+              "  int shift_edges;", "  logic last_clock;", "  int edges [PINS];", "  int unknown [PINS];",
+              "  logic last_level [PINS];", "  string names [PINS];", ""]
+    lines += ["  initial begin"]
+    for number, (instances, pin) in enumerate(pins):
+        lines.append(f'    names[{number}] = "{"/".join(instances)}/{pin}";')
+    lines += ["  end", ""]
+
+    # only 0 to 1 in shift counts as an edge, and a pin that is unknown once the shift has begun
+    # fails
+    lines += [f"  always @({clock}) begin",
+              f"    if ({clock} === 1'b1 && last_clock === 1'b0 && {enable} === 1'b1) begin",
+              "      shift_edges++;", "    end", f"    last_clock = {clock};", "  end", ""]
+    for number, (instances, pin) in enumerate(pins):
+        reference = ".".join([scope] + [f"\\{instance} " for instance in instances]) + f".{pin}"
+        lines += [f"  always @({reference}) begin",
+                  f"    if ({reference} === 1'b1 && last_level[{number}] === 1'b0 && {enable} === 1'b1) begin",
+                  f"      edges[{number}]++;", "    end",
+                  f"    if ($isunknown({reference}) && {enable} === 1'b1 && shift_edges > 0) begin",
+                  f"      unknown[{number}]++;", "    end",
+                  f"    last_level[{number}] = {reference};", "  end", ""]
+
+    lines += ["  final begin",
+              "    int missed;",
+              "    missed = 0;",
+              "    for (int i = 0; i < PINS; i++) begin",
+              "      if (edges[i] != shift_edges || unknown[i] != 0) begin",
+              "        if (missed < 10) begin",
+              '          $display("MEMORY CLOCK FAIL %s: %0d of %0d shift edges, unknown %0d times", names[i], '
+              "edges[i], shift_edges, unknown[i]);",
+              "        end",
+              "        missed++;",
+              "      end",
+              "    end",
+              "    if (missed == 0 && shift_edges > 0) begin",
+              '      $display("MEMORY CLOCK PASS %0d pins, each with all %0d shift edges", PINS, shift_edges);',
+              "    end else begin",
+              '      $display("MEMORY CLOCK FAIL %0d of %0d pins, %0d shift edges", missed, PINS, shift_edges);',
+              "    end",
+              "  end", "", "endmodule", "",
+              f"bind {bench} garut_memory_clock_check memory_clock_check ();"]
+    print("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -380,7 +476,15 @@ def main():
     cells.add_argument("--out", required=True)
     chains = commands.add_parser("chains")
     chains.add_argument("--top", required=True)
+    chains.add_argument("--spare", help="pattern of the names of spare flops, which must lie on no chain")
     chains.add_argument("netlists", nargs="+")
+    clocks = commands.add_parser("memory-clocks")
+    clocks.add_argument("--top", required=True)
+    clocks.add_argument("--bench", required=True, help="the testbench module that the check is bound into")
+    clocks.add_argument("--scope", required=True, help="hierarchical name of the netlist's top")
+    clocks.add_argument("--clock", required=True, help="hierarchical name of the shift clock")
+    clocks.add_argument("--enable", required=True, help="hierarchical name of scan_en")
+    clocks.add_argument("netlists", nargs="+")
     taps = commands.add_parser("taps")
     taps.add_argument("--scope", required=True)
     taps.add_argument("--top", default="garut_ecc")
@@ -391,7 +495,10 @@ def main():
     if arguments.command == "cells":
         write_cells(arguments.kit, arguments.out)
     elif arguments.command == "chains":
-        report_chains(arguments.top, arguments.netlists)
+        report_chains(arguments.top, arguments.netlists, arguments.spare)
+    elif arguments.command == "memory-clocks":
+        write_memory_clocks(arguments.top, arguments.netlists, arguments.bench, arguments.scope, arguments.clock,
+                            arguments.enable)
     else:
         try:
             write_taps(arguments.scope, arguments.top, arguments.lane, arguments.netlists, arguments.rtl)
