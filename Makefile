@@ -289,23 +289,24 @@ include scripts/lp_checks.mk
 include scripts/spare_checks.mk
 
 # Both levels from RTL to GDS with their sign-off runs, the ECO on the top's routed database
-# with its own sign-off run, and the 1.1 GHz grade of both levels beside them; then the
-# project's own checks of the three tops, the proofs of the surviving mutants, the hand-off
-# views of the ECO'd top and of the grade, and the documents made from their layouts held
-# against them. A partition's run comes before its top's, since the check of levels reads it.
+# with its own sign-off run, and the 1.1 GHz grade and the low-power revision of both levels
+# beside them; then the project's own checks of the four tops, the proofs of the surviving
+# mutants, the hand-off views of the ECO'd top, the grade and the revision, the documents made
+# from their layouts held against them, and the revision's spare cells and memory clocks. A partition's run comes before its top's, since the check of levels reads it.
 # Steps on the same line work in folders of their own and run side by side; the scan flushes
 # and latency runs share the simulator's cell models, so no two of them run at once.
 signoff:
-	$(MAKE) -j 2 gds-lane grade-lane
-	$(MAKE) -j 2 signoff-front signoff-grade-front
-	$(MAKE) -j 3 signoff-top signoff-eco signoff-grade-top TOP_SIGNOFF_JOBS=5
+	$(MAKE) -j 3 gds-lane grade-lane lp-lane
+	$(MAKE) -j 3 signoff-front signoff-grade-front signoff-lp-front
+	$(MAKE) -j 4 signoff-top signoff-eco signoff-grade-top signoff-lp-top TOP_SIGNOFF_JOBS=4
 	$(MAKE) -j 4 layout-checks sim-checks mutant-proofs grade-layout-checks
-	$(MAKE) -j 2 eco-layout-checks eco-sim-checks
+	$(MAKE) -j 3 eco-layout-checks eco-sim-checks lp-layout-checks
 	$(MAKE) -j 2 handoff grade-sim-checks
-	$(MAKE) -j 2 eco-doc-checks grade-doc-checks
+	$(MAKE) -j 4 eco-doc-checks grade-doc-checks lp-doc-checks lp-sim-checks
+	$(MAKE) lp-checks
 
 # release 1.0's partition and top, and ECO 1 on the top
-.PHONY: signoff-front signoff-grade-front
+.PHONY: signoff-front signoff-grade-front signoff-lp-front
 signoff-front: signoff-lane
 	$(MAKE) views-lane
 	$(MAKE) gds-top
@@ -315,5 +316,10 @@ signoff-front: signoff-lane
 signoff-grade-front: signoff-grade-lane
 	$(MAKE) grade-views
 	$(MAKE) grade-top
+
+# the revision's partition with its run, its views, and the revision's top
+signoff-lp-front: signoff-lp-lane
+	$(MAKE) lp-views
+	$(MAKE) lp-top
 
 .PHONY: signoff

@@ -51,18 +51,19 @@ grade_group() {
     -j "$threads" --out build/signoff/ci_grade_top_function
 }
 
-# the low-power revision of both levels on its patched RTL and the same bench, and its partition
-# placed with spare cells and gated memory clocks, with the flow's own checks
+# the low-power revision of both levels on its patched RTL and the same bench
 lp_group() {
   step lp_lane_function signoff_partial signoff/garut_row_lane_lp.toml --only lock,design,bench \
     -j "$threads" --out build/signoff/ci_lp_lane_function
   step lp_top_function signoff_partial signoff/garut_ecc_lp.toml --only lock,design,bench \
     -j "$threads" --out build/signoff/ci_lp_top_function
-  step lp_lane_flow make NUM_CORES="$threads" lp-place-lane
 }
 
 flow_group() {
   step lane_flow make NUM_CORES="$threads" place-lane check-floorplan
+  # the revision's partition, placed in the release's outline with its spare cells and gated memory
+  # clocks, with the same checks
+  step lp_lane_flow make NUM_CORES="$threads" lp-place-lane
   step lane_equivalence make NUM_CORES="$threads" equivalence-lane
   step lane_early signoff_partial signoff/garut_row_lane.toml \
     --early build/garut_row_lane/results/asap7/garut_row_lane/base/3_place.def --out build/signoff/ci_lane_early

@@ -143,3 +143,12 @@ lp-memory-clocks-top:
 	$(call memory_clock_report,$(LP_TOP_SIGNOFF_OUT),slow,SS,constraints/$(TOP).func.sdc,$(LP_DIR)/$(TOP)/lane/$(LANE)_slow.lib,$(LP_MEMORY_CLOCKS_DIR)/lp_top_slow.txt,$(LP_DIR)/$(TOP)/lane/$(LANE).lef)
 	$(call memory_clock_report,$(LP_TOP_SIGNOFF_OUT),fast,FF,constraints/$(TOP).func.sdc,$(LP_DIR)/$(TOP)/lane/$(LANE)_fast.lib,$(LP_MEMORY_CLOCKS_DIR)/lp_top_fast.txt,$(LP_DIR)/$(TOP)/lane/$(LANE).lef)
 	head -n 12 $(LP_MEMORY_CLOCKS_DIR)/*_top_*.txt
+
+# the revision's spare cells at both levels, and its memory clock pins against release 1.1's
+.PHONY: lp-checks
+lp-checks:
+	@status=0; \
+	for check in check-spares-lane check-spares-top lp-memory-clocks; do \
+		$(MAKE) --no-print-directory $$check || { echo "lp-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
