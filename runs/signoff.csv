@@ -82,3 +82,19 @@ garut_row_lane-g1100,setup_slack_ns,0.019713
 garut_row_lane-g1100,synth_cells,27206
 garut_row_lane-g1100,timed_endpoints,30718
 garut_row_lane-g1100,wire_length_um,219514
+garut_row_lane-lp,bench_frame_cycles,977
+garut_row_lane-lp,bench_lanes,32
+garut_row_lane-lp,bench_pass_cycles,2
+garut_row_lane-lp,bench_redecoded_rows,32
+garut_row_lane-lp,cell_area_um2,5595.59
+garut_row_lane-lp,core_area_um2,17169.4
+garut_row_lane-lp,die_area_um2,17761.9
+garut_row_lane-lp,excepted_endpoints,0
+garut_row_lane-lp,exceptions,2
+garut_row_lane-lp,hold_slack_ns,0.011177
+garut_row_lane-lp,period_ns,1
+garut_row_lane-lp,power_mw,29.4484
+garut_row_lane-lp,setup_slack_ns,0.048598
+garut_row_lane-lp,synth_cells,27244
+garut_row_lane-lp,timed_endpoints,30988
+garut_row_lane-lp,wire_length_um,226362
