@@ -15,7 +15,8 @@ set_propagated_clock [all_clocks]
 set times {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_memory] || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+  if {[get_property $cell is_memory] || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]
+      || [string match spare_* [get_full_name $cell]]} {
     continue
   }
   set time [get_property $pin arrival_max_rise]
