@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+from pathlib import Path
 import re
 import sys
 from collections import defaultdict
@@ -309,6 +310,7 @@ def main():
     parser.add_argument("--unclocked", action="store_true",
                         help="a layout before the clock tree: spare flops' clock pins must be open")
     parser.add_argument("--step", type=float, default=0.5, help="um between sampled points along a row")
+    parser.add_argument("--rst", help="write the groups as a table for the documents here")
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
@@ -399,6 +401,15 @@ def main():
                 for label, end in (("west", xs[0] - west), ("east", east - xs[-1])):
                     if end > args.max_gap / 2:
                         misses.append(f"the {label} end is {end:.1f} um from a group, limit {args.max_gap / 2:.1f}")
+
+    if args.rst:
+        lines = ["=====  ==============  " + "=" * 40, "Group  Centre x, y um  Clock leaf net",
+                 "=====  ==============  " + "=" * 40]
+        for index, count, tied, clock, centre, group_misses in rows:
+            leaf = clock.split(" ")[0] if clock not in ("-", "open") else clock
+            lines.append(f"{index:<5}  {centre.replace(' ', ', '):<14}  {leaf}")
+        lines.append(lines[0])
+        Path(args.rst).write_text("\n".join(lines) + "\n")
 
     for miss in misses:
         print(f"spares: MISS {miss}")

@@ -148,7 +148,7 @@ lp-memory-clocks-top:
 .PHONY: lp-checks
 lp-checks:
 	@status=0; \
-	for check in check-spares-lane check-spares-top lp-memory-clocks; do \
+	for check in spare-doc lp-memory-clocks; do \
 		$(MAKE) --no-print-directory $$check || { echo "lp-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

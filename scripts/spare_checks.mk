@@ -13,16 +13,27 @@ SPARE_DISTANCE_UM = 25
 SPARE_LANE_GROUPS = 30
 SPARE_TOP_GROUPS = 26
 SPARE_TOP_GAP_UM = 40
+SPARE_TABLES = build/lp_checks/spare_cells
 
 .PHONY: check-spares-lane check-spares-top check-spares-negative
 
 check-spares-lane: $(SPARE_LANE_DEF)
+	mkdir -p $(SPARE_TABLES)
 	python3 scripts/check_spares.py --def $< --lef $(LANE_LEFS) --max-distance $(SPARE_DISTANCE_UM) \
-		--groups $(SPARE_LANE_GROUPS)
+		--groups $(SPARE_LANE_GROUPS) --rst $(SPARE_TABLES)/$(LANE).rst
 
 check-spares-top: $(SPARE_TOP_DEF)
+	mkdir -p $(SPARE_TABLES)
 	python3 scripts/check_spares.py --def $< --lef $(SPARE_TOP_LEFS) --max-distance $(SPARE_DISTANCE_UM) \
-		--groups $(SPARE_TOP_GROUPS) --spine --max-gap $(SPARE_TOP_GAP_UM)
+		--groups $(SPARE_TOP_GROUPS) --spine --max-gap $(SPARE_TOP_GAP_UM) --rst $(SPARE_TABLES)/$(TOP).rst
+
+# the spare cells' places in the integration notes, held to both levels' layouts, or written from
+# them with SPARE_DOC_UPDATE=1
+SPARE_DOC = doc/spare_cells.rst
+.PHONY: spare-doc
+spare-doc: check-spares-lane check-spares-top
+	python3 scripts/spare_doc.py --doc $(SPARE_DOC) --lane $(SPARE_TABLES)/$(LANE).rst --top $(SPARE_TABLES)/$(TOP).rst \
+		$(if $(filter 1,$(SPARE_DOC_UPDATE)),--update,--check)
 
 # the check fails on broken copies of the partition's DEF
 check-spares-negative: $(SPARE_LANE_DEF)
