@@ -50,6 +50,22 @@ garut_ecc-g1100,setup_slack_ns,0.019491
 garut_ecc-g1100,synth_cells,13971
 garut_ecc-g1100,timed_endpoints,24176
 garut_ecc-g1100,wire_length_um,515438
+garut_ecc-lp,bench_frame_cycles,977
+garut_ecc-lp,bench_lanes,32
+garut_ecc-lp,bench_pass_cycles,2
+garut_ecc-lp,bench_redecoded_rows,32
+garut_ecc-lp,cell_area_um2,4112.36
+garut_ecc-lp,core_area_um2,17336.2
+garut_ecc-lp,die_area_um2,92686.8
+garut_ecc-lp,excepted_endpoints,0
+garut_ecc-lp,exceptions,2
+garut_ecc-lp,frame_cycles_at_32_lanes,977
+garut_ecc-lp,hold_slack_ns,0.010045
+garut_ecc-lp,period_ns,1
+garut_ecc-lp,power_mw,139.496
+garut_ecc-lp,setup_slack_ns,0.074818
+garut_ecc-lp,synth_cells,13969
+garut_ecc-lp,wire_length_um,505876
 garut_row_lane,bench_frame_cycles,977
 garut_row_lane,bench_lanes,32
 garut_row_lane,bench_pass_cycles,2
