@@ -9,8 +9,9 @@ budgets. A fault was recorded only where a case showed it. Findings R15 to R19 c
 second pass over the plan after the first fixes were made, R20 to R25 from a review of the
 signed-off design, its runs and its documents before the release, R26 to R29 from a reading of
 release 1.0 as it was handed off, R30 from a review of the change of release 1.1, R31 and R32
-from a reading of release 1.1 as it was handed off, and S1 to S6 from a review of the plan's
-1.1 GHz grade.
+from a reading of release 1.1 as it was handed off, S1 to S6 from a review of the plan's
+1.1 GHz grade, R33 from a reading of release 1.2 as it was handed off, and P1 to P5 from a
+review of the plan's low-power revision.
 
 The plan was changed as the fix column says, and the specification and the interface
 description carry the result. The last two columns name the test or run that must show each fix
@@ -411,3 +412,71 @@ those of the min-sum slice's RTL.
      - The grade's budgets table, flat column.
      - Fixed. report reads +108.7 ps flat, +39.5 ps inside in the layout session and passes in
        the partition's sign-off.
+   * - R33
+     - No release carries spare cells, so every fix after a release so far has needed new base
+       layers.
+     - minor
+     - The low-power revision places groups of spare gates and scan flops in the base layers of
+       both levels, about 1% of each level's cells (doc/spare_cells.rst).
+     - The revision's layouts (run 25) and their spare-cell check (``make check-spares-lane``,
+       ``check-spares-top``), the release 1.3 run (run 26).
+     - Fixed. 30 groups, 360 cells in the partition, farthest point 16.8 um from a group; 26
+       groups, 312 cells along the top's spine.
+   * - P1
+     - Both levels' clock-tree hooks take the memory clock pins off the clock and join them to a
+       register leaf whose root is the old net. Behind a gate the old net is the gate's output,
+       with no register leaf, so the top's hook stops, and the partition's leaves a gate of the
+       smallest size driving the 25 fF pin alone: about 200 ps of slew at TT, and the memory edge
+       about 165 ps after the registers' mean at SS.
+     - serious
+     - The gates are part of both hooks (flow/scripts/memory_gates.tcl): each is taken off the
+       clock before the tree, stands beside its memory after it, is clocked from a net of the
+       register tree above the leaves, and drives its pin through a buffer of its own; rclk and
+       wclk have a gate and a buffer each. At the top the revision's hook replaces the release's
+       memory hook, whose root trace a gate would stop.
+     - Both levels' sign-off clocks and timing checks; the memory clock pins' arrival against
+       the registers' mean and their slew, before and after (``make lp-memory-clocks``, run
+       record 23 to 25).
+     - Fixed. Partition in run 25: memory clock pins -10.6 to +22.2 ps from the mean at SS
+       (release 1.1 -20.2 to +20.8 ps), slew 78.6 to 80.2 ps at SS (release 1.1 up to 149.2 ps);
+       clocks and slack pass at both levels.
+   * - P2
+     - A spare flop with a tied clock is an unclocked register, and its D, SI and SE are
+       unconstrained endpoints, so sign-off's constrained check and CI's flow check fail at both
+       levels.
+     - serious
+     - Spare flops join the clock port's net when they are placed, so that the tree builder gives
+       them a leaf beside them, and D, SI and SE are tied. They stay off the scan chains.
+     - Both levels' constrained and clocks checks, and CI's flow check of the revision's placed
+       partition (``make lp-place-lane``), with the spares in.
+     - Fixed. constrained and clocks pass at both levels in run 25; the flow check finds no
+       unclocked register and eight chains of 845 flops with the 60 spare flops off them.
+   * - P3
+     - The top's saving was taken at the partition's duties. The top's own activity shows
+       check-state reads in 4.3% and writes in 5.7% of cycles and row-flag access in 12.8%, so
+       gating saves about 20.0 mW there, not 8.
+     - minor
+     - Corrected in the plan. Memory clock gating alone gave 30.28 mW in the partition (run 23);
+       register clock gates on the min-sum pipeline and the wide input registers took it to
+       29.32 mW (run 24).
+     - The revision's power record, by part, before and after each means (run record 23 to 25,
+       ``scripts/power_breakdown.py``).
+     - Fixed. Partition 29.45 mW with spares (goal 31.0 mW).
+   * - P4
+     - The plan said the posterior and check-state reads lie on the outer loop and their enables
+       may not be delayed. The check-state memory is outside the loop, phase 2's posterior reads
+       start only after the merge ends, and every memory enable is a register output or one or
+       two gates after one.
+     - minor
+     - Hazard struck; P1 stands in its place.
+     - The gate enables' setup in both levels' sign-off timing.
+     - Fixed. Sign-off's slack check, clock-gating setup included, passes at both levels in run
+       25; the outer loop stays at 6 cycles and the pass-through at 2 on the final netlists.
+   * - P5
+     - The requirements say that every cell serves the function and put logic added to reach a
+       size out of scope. Spare cells serve no present function.
+     - minor
+     - Spare cells are the base layers' reserve for a later metal-only fix, about 1% of cells,
+       not logic added to reach a size, and the cell counts give them apart.
+     - The README's and the integration notes' cell counts, with the spares apart.
+     - Fixed. Partition 34,999 placed cells of which 360 spares; the top's in the README.

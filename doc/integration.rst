@@ -322,6 +322,48 @@ estimates. The top's drop is lower than release 1.1's because the pass-through's
 drivers are spread over the spine rather than gathered in the rows of the pass-through corridor,
 where the grid has no M7 straps.
 
+Low-power revision
+==================
+
+The low-power revision is release 1.1's function and bench with every memory clock pin behind a
+clock gate of its own, register clock gates on the min-sum pipeline and the partition's wide
+input registers, and spare cells in the base layers, laid out again at 1.0 GHz in release 1.1's
+outline. It drops in where release 1.1 stands. ``make handoff`` writes its views into
+build/handoff_lp/, in the same files and formats as release 1.1's, with a manifest that names
+the revision's sign-off runs (garut_row_lane-lp and garut_ecc-lp) and a read-back check of its
+own.
+
+======================================  ==============================  ==============================
+Item                                    Release 1.1                     Low-power revision
+======================================  ==============================  ==============================
+clk, reg_clk, scan_clk                  1,000 ps, 2,000 ps, 10 ns       the same
+External delays, budgets, uncertainty   as in the port table above      the same
+Function, registers, ports, latencies   release 1.1                     the same
+Outline, pins, pin order, macro places  release 1.1                     the same
+Supply grid, bump plan, layers          release 1.1                     the same
+Memory clock pins                       on the register tree            each behind its own gate
+Cells placed, partition / top           34,145 / 30,715                 34,639 / 30,709, and 360 /
+                                                                        312 spare cells
+Power, partition (estimate)             47.7 mW                         29.4 mW
+Power, top with partitions (estimate)   232.6 mW                        139.5 mW
+======================================  ==============================  ==============================
+
+A memory is clocked only in a cycle whose edge reads or writes it, and its read data holds
+between accesses, as the memories' models hold it. In shift mode scan_en holds every memory
+gate open, so the memories see each shift edge as in release 1.1. The chip gives the revision
+its clocks, resets and reg_clk_en as it gives release 1.1.
+
+The spare cells stand in groups of two NAND2, two NOR2, two inverters, an AOI22, an XOR2, a
+BUFx4 and two scan flip-flops, 30 groups in each partition and 26 along the top's spine. Their
+inputs are tied low, their outputs open, and their flops clocked from a leaf of clk beside them
+and on no scan chain. doc/spare_cells.rst gives every group's place at both levels, for a fix
+in metal and vias only.
+
+The revision's power comes from its sign-off runs with the activity of the testbench's workload
+run. The memories' power is that of their typical Liberty views, which put it on the clock pins,
+and the 58.5 mW that the requirements assume for the memories stays in both figures, so both
+are estimates.
+
 Software notes
 ==============
 
