@@ -152,3 +152,9 @@ lp-checks:
 		$(MAKE) --no-print-directory $$check || { echo "lp-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# picture of the revision's top from its merged GDS
+.PHONY: image-lp
+image-lp:
+	$(MAKE) --no-print-directory image-top TOP_PICTURE_GDS=$(LP_TOP_RESULTS)/6_final.gds \
+		TOP_PICTURE=doc/images/$(TOP)_$(LP).png
