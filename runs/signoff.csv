@@ -65,6 +65,7 @@ garut_ecc-lp,period_ns,1
 garut_ecc-lp,power_mw,139.496
 garut_ecc-lp,setup_slack_ns,0.074818
 garut_ecc-lp,synth_cells,13969
+garut_ecc-lp,timed_endpoints,24192
 garut_ecc-lp,wire_length_um,505876
 garut_row_lane,bench_frame_cycles,977
 garut_row_lane,bench_lanes,32
