@@ -23,8 +23,10 @@ orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 layout_script = $(LAYPNR) -exit -no_init -no_splash -threads $(or $(3),$(NUM_CORES)) $(1) > $(2) 2>&1 \
 	|| { tail -30 $(2); exit 1; }
 
-# four-state simulation, compiled and run at once: $(call simulate,FILE LIST,TOP,SEED,LOG)
-simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+# four-state simulation, compiled and run at once: $(call simulate,FILE LIST,TOP,SEED,LOG); SIM_THREADS,
+# where set, caps the threads that build and simulate
+simulate = $(POPPY) sim $(if $(SIM_THREADS),--threads $(SIM_THREADS) --build-threads $(SIM_THREADS)) \
+	-f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
 
 # equivalence of a netlist with the RTL, scan stitched and held off by scan_en = 0:
 # $(call prove,TOP,NETLIST,RTL FILES,WORK,SYNTHESIS)
