@@ -10,7 +10,10 @@ its configurations garut_row_lane-lp and garut_ecc-lp include the locked limits 
 add the goal power_mw (31.0 and 151.2 mW, 65% of release 1.1) and hold the [frozen] ports,
 pins, pin order and outline of release 1.1's final DEFs. Each means was judged by sign-off's
 power on a routed layout before the next was tried; the breakdowns below come from
-``scripts/power_breakdown.py`` on each run's per-instance power table and final DEF.
+``scripts/power_breakdown.py`` on each run's per-instance power table and final DEF. Runs 23 and
+24 were made from the working tree before commit b10e774: run 23 with the memory clock patch
+alone and no spare cells, run 24 with both patches and no spare cells, each patch and hook
+as later committed. Run 25 is commit 1873a56.
 
 Where the power went
 ====================
@@ -27,9 +30,10 @@ Clock tree buffers and inverters       2.44 mW    868       2.40 mW     653
 Register clock gates                   0.28 mW    654       0.17 mW     362
 Other buffers and inverters            0.85 mW    9,505     2.90 mW     19,427
 Logic                                  1.27 mW    16,358    0.17 mW     5,340
-Total                                  47.71 mW             41.76 mW,
-                                                            232.60 mW with four partitions
+Total                                  47.71 mW             41.76 mW
 =====================================  =========  ========  ==========  =========
+
+The top with its four partitions drew 232.60 mW.
 
 The macros' Liberty power sits on their clock pins (1.345 pJ an edge on each of a register
 file's rclk and wclk), so every clock edge of a memory costs the same, accessed or not.
@@ -109,15 +113,15 @@ leaves them out (SCAN_EXCLUDE). The spare flops join the clock port's net, so th
 gives them a leaf beside them like any register; a flop with a tied clock would be an
 unclocked register to the timing checks, and its tied inputs unconstrained endpoints.
 
-===========================================  ===========================  ==========================
-Spare cells                                  Partition                    Top
-===========================================  ===========================  ==========================
-Groups, cells                                30, 360 (1.03%)              26, 312 (1.01%)
-Farthest point of the cell area from a group 16.8 um (limit 25 um)        22.7 um
-Spread                                                                    6.7 to 348.0 um of 1.3 to
-                                                                          361.6 um, largest gap 37.3
-Power                                        0.07 mW                      see below
-===========================================  ===========================  ==========================
+==============================================  ========================  ==============================
+Spare cells                                     Partition                 Top
+==============================================  ========================  ==============================
+Groups, cells                                   30, 360 (1.03%)           26, 312 (1.01%)
+Farthest point of the cell area from a group    16.8 um (limit 25 um)     22.7 um
+Groups from west to east                                                  6.7 to 348.0 um, gaps up to
+                                                                          37.3 um
+Power                                           0.07 mW                   0.06 mW
+==============================================  ========================  ==============================
 
 The partition's full sign-off with ``--record`` passed every check (29 of 29), structure,
 equivalence, LVS, electrical, constrained and clocks with the spares in:
@@ -146,3 +150,48 @@ Total                                  29.32 mW   29.45 mW
 In run 25 the memory clock pins sit -10.6 to +22.2 ps from the registers' mean at SS (slew
 78.6 to 80.2 ps) and -9.2 to +10.9 ps at FF (35.0 to 36.3 ps); the latest is the row buffer's
 first memory, whose read data goes to the egress registers beside it.
+
+The top, laid out against this partition, signed off with ``--record`` on the checks that give
+the recorded figures (bench, size, placement, routing, slack, exceptions, power, goals, levels;
+then constrained and sdc), and every other check passed in runs of their own on the same layout
+(structure, equivalence, frozen, LVS, electrical, clocks, coverage and the rest):
+
+::
+
+    figures: synth_cells=13969 cell_area_um2=4112.4 wire_length_um=5.0588e+05 power_mw=139.5
+             period_ns=1 setup_slack_ns=0.074818 hold_slack_ns=0.010045 frame_cycles_at_32_lanes=977
+
+=====================================  ===========  ==========
+Top's own cells and macros             Release 1.1  Run 25
+=====================================  ===========  ==========
+Macros by their Liberty views          22.18 mW     2.15 mW
+Macros as the requirements assume      10.51 mW     10.49 mW
+Flip-flops                             3.42 mW      3.40 mW
+Clock tree buffers and inverters       2.40 mW      2.24 mW
+Memory clock gates and their drivers                0.01 mW
+Register clock gates                   0.17 mW      0.18 mW
+Other buffers and inverters            2.90 mW      3.00 mW
+Logic                                  0.17 mW      0.17 mW
+Spare cells                                         0.06 mW
+Four partitions at their run's figure  190.84 mW    117.80 mW
+Total                                  232.60 mW    139.50 mW
+=====================================  ===========  ==========
+
+The top's memory clock pins, against its registers' mean arrival at SS:
+
+=======================================  ==================  ==================
+Top, SS                                  Release 1.1         Run 25
+=======================================  ==================  ==================
+Registers' mean arrival                  446.3 ps            424.4 ps
+Memory clock pins, offset from the mean  -7.5 to +26.6 ps    -7.2 to +16.3 ps
+Memory clock pins, slew                  32.2 to 62.0 ps     46.5 to 81.5 ps
+=======================================  ==================  ==================
+
+Flat timing across both levels (``make lp-layout-checks``) reads +44.5 ps of setup at SS and
++10.0 ps of hold at FF in func mode, with clk at 1,000 ps and reg_clk at 2,000 ps; the targets
+pass 9 of 9 (SLVT 1.3% and 7.9%, port-register skew 29.5 ps against 50 ps). On the top's side
+of the partition budgets merged reads -3.9 ps and scan_in -50.6 ps at SS (flat +147.9 and
++53.2 ps). The scan flush passes at both levels with the 60 spare flops of each partition and
+the 52 of the top off the chains, and every one of the top's 48 memory clock pins, the
+partitions' included, sees each of the 3,995 shift edges. The outer loop is 6 cycles and the
+pass-through 2 on the final netlists.

@@ -241,11 +241,53 @@ figures there are not final. Overflow and DRC are empty until a run routes.
      - none
      - 0
      - grade 122,707 cells, IR 0.44% / 1.98%, 250.0 mW
+   * - 23
+     - tree before b10e774
+     - revision, partition
+     - memory clock gates, routed, full sign-off: every check passes but record; 30.28 mW
+     - +60.1
+     - 0
+     - +9.1
+     - none
+     - 0
+     - 34,152 cells, power 30.28 mW (release 1.1 47.71)
+   * - 24
+     - tree before b10e774
+     - revision, partition
+     - register clock gates added, routed trial, bench and power only: 29.32 mW
+     -
+     -
+     -
+     - none
+     -
+     - flip-flops 2.28 mW (3.11)
+   * - 25
+     - 1873a56
+     - revision, both
+     - both patches and spare cells, routed; partition SIGNOFF PASS with --record, the top's
+       checks pass in runs of their own, figures recorded
+     - +48.6 / +74.8, flat +44.5
+     - 0
+     - +11.2 / +10.0, flat +10.0
+     - none
+     - 0
+     - 34,999 / 31,021 cells with 360 / 312 spares, 29.45 / 139.5 mW
+   * - 26
+     - 1873a56
+     - all seven
+     - release 1.3 run from a clean clone: RELEASE26
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: 01_rtl_bench.rst, 02_mutants_front_end.rst, 03_mutants.rst, 04_lane_place.rst,
 05_top_place.rst, 06_lanes.rst, 07_lane_route.rst, 08_lane_signoff.rst, garut_ecc_signoff.rst
 (run 09), 10_own_checks.rst (the own checks on the layouts of runs 08 and 09) and
 11_final_signoff.rst with 11_signoff_verdicts.txt, 12_redecode_load.rst, 13_mutant_proofs.rst,
 14_release.rst with 14_release_verdicts.txt, 15_eco1.rst, 16_release_1_1.rst with
-16_release_1_1_verdicts.txt, 17_grade.rst (runs 17 to 21), and 22_release_1_2.rst with
-22_release_1_2_verdicts.txt. Where two levels share a row, the partition's figure comes first.
+16_release_1_1_verdicts.txt, 17_grade.rst (runs 17 to 21), 22_release_1_2.rst with
+22_release_1_2_verdicts.txt, 23_low_power.rst (runs 23 to 25), and 26_release_1_3.rst with
+26_release_1_3_verdicts.txt. Where two levels share a row, the partition's figure comes first.
