@@ -288,6 +288,7 @@ include scripts/lp.mk
 include scripts/lp_checks.mk
 include scripts/spare_checks.mk
 include scripts/lp_proof.mk
+include scripts/lp_register_proof.mk
 
 # Both levels from RTL to GDS with their sign-off runs, the ECO on the top's routed database
 # with its own sign-off run, and the 1.1 GHz grade and the low-power revision of both levels
