@@ -153,8 +153,10 @@ first memory, whose read data goes to the egress registers beside it.
 
 The top, laid out against this partition, signed off with ``--record`` on the checks that give
 the recorded figures (bench, size, placement, routing, slack, exceptions, power, goals, levels;
-then constrained and sdc), and every other check passed in runs of their own on the same layout
-(structure, equivalence, frozen, LVS, electrical, clocks, coverage and the rest):
+then constrained and sdc). The other checks passed in runs of their own on the same layout
+(structure, equivalence, frozen, LVS, electrical, clocks, coverage, gatesim, IR drop and the
+rest; a DRC run was stopped to free memory), and the release run signed the same layout off
+with ``--release`` (run 26, 31 checks):
 
 ::
 

@@ -275,13 +275,16 @@ figures there are not final. Overflow and DRC are empty until a run routes.
    * - 26
      - 1873a56
      - all seven
-     - release 1.3 run from a clean clone: RELEASE26
-     -
-     -
-     -
-     -
-     -
-     -
+     - release run from a clean clone: all seven layouts byte for byte, SIGNOFF PASS with
+       --release for the three partitions; the four tops stopped in their DRC with no check
+       failed; the revision's top then SIGNOFF PASS with --release alone in the clone, and its
+       own checks and hand-off pass
+     - +48.6 / +74.8, flat +44.5
+     - 0
+     - +11.2 / +10.0, flat +10.0
+     - none
+     - 0
+     - 29.45 / 139.50 mW, IR 0.26% / 2.14%
 
 Records: 01_rtl_bench.rst, 02_mutants_front_end.rst, 03_mutants.rst, 04_lane_place.rst,
 05_top_place.rst, 06_lanes.rst, 07_lane_route.rst, 08_lane_signoff.rst, garut_ecc_signoff.rst

@@ -8,7 +8,9 @@ offset min-sum, and rows whose stage symbol changed are decoded again with t = 4
 ASAP7 as a top level (garut_ecc) with four copies of a hardened row-lane partition
 (garut_row_lane) around a spine of top logic and SRAMs, and sustains one frame per 1,024 core
 cycles. Release 1.1 runs at 1.0 GHz, and release 1.2 is a grade of the same block at 1.1 GHz
-that drops in where release 1.1 stands.
+that drops in where release 1.1 stands. A low-power revision at 1.0 GHz with spare cells, the
+candidate for release 1.3, drops in there too; its release run has not yet ended in one piece
+(see Releases).
 
 ![routed top level](doc/images/garut_ecc.png)
 
@@ -25,6 +27,23 @@ pass-through's output drivers spread over the middle of the spine.
 ## Releases
 
 Releases are named by their commit; tags are not kept.
+
+The low-power revision, the candidate for release 1.3, is commit 1873a56. It is release 1.1's
+function and bench at 1.0 GHz with every memory clock pin behind a clock gate of its own, enabled by its port's
+access and forced on by scan_en (lp/memory_clock_gates.patch), the min-sum pipeline and the
+partition's wide input registers loaded only with a valid word, so that synthesis gates their
+clocks (lp/register_clock_gates.patch), and groups of spare gates and scan flops in the base
+layers of both levels for a later metal-only fix (doc/spare_cells.rst). The patches apply to a
+copy after ECO 1's, so rtl/, tb/ and eco/ stay as they are. It is laid out in release 1.1's
+outline, macro places, pins, pin order, grid, bump plan and layers, in build/lp from the same
+scripts (`make lp-lane`, `lp-views`, `lp-top`), and its configurations garut_row_lane-lp and
+garut_ecc-lp include the locked limits of their level, add the goal power_mw (31.0 and 151.2
+mW, 65% of release 1.1) and keep the ports, pins, pin order and outline of release 1.1's final
+DEFs in a [frozen] table. The partition draws 29.4 mW and the top 139.5 mW with its partitions
+on the workload, against 47.7 and 232.6 mW in release 1.1 (runs/23_low_power.rst). The
+revision's partition signed off with `--release` in the release run on that commit (run 26),
+and its top in a run of its own in the same clone; the single run of all seven configurations
+did not end in one piece (see Status).
 
 Release 1.2 is commit 7804f91, the 1.1 GHz grade. It is release 1.1's function (release 1.0's
 RTL with ECO 1's patch) and bench, synthesized and laid out again with clk at 909 ps in release
@@ -60,44 +79,70 @@ Release 1.0 is commit 94a6615: both levels signed off (runs/14_release.rst).
 
 ## Targets
 
-| Target | Release 1.1 (1.0 GHz) | Release 1.2, 1.1 GHz grade | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, setup | 1.0 ns: partition +66.5 ps, top +81.6 ps (release 1.0's top +83.1 ps); flat across both levels +45.6 ps | 909 ps: partition +19.7 ps, top +19.5 ps; flat +2.5 ps | sign-off runs; make eco-layout-checks, grade-layout-checks |
-| Hold at every corner, at least 0 | partition +9.8 ps, top +10.5 ps; flat +10.5 ps | partition +12.3 ps, top +9.4 ps; flat +9.4 ps | sign-off runs; flat timing |
-| reg_clk, every other clk edge | 2,000 ps | 1,818 ps, high for 454.5 ps; flat setup +158.7 ps, hold +11.7 ps | flat timing |
-| Frame period at 32 lanes, one row in eight decoded again, at most 1,024 cycles | 977 cycles, 32 rows a frame decoded again | 977 cycles, the same bench | bench run workload, FIGURE frame_cycles and redecoded_rows |
-| Pass-through latency, exactly 2 cycles | 2 cycles | 2 cycles | final netlists, make eco-sim-checks, grade-sim-checks |
-| Outer loop, at most 6 cycles | 6 cycles in all four partitions | 6 cycles in all four partitions | final netlists |
-| Static IR drop, partition / top, at most 0.5% / 2.5% | 0.40% / 2.20% | 0.44% / 1.98% | sign-off runs |
-| Power, top with partitions | 232.6 mW (estimate) | 250.0 mW (estimate) | top sign-off run, workload activity |
-| Partition cells (planned 26,000; 52,000 in the limits) | 27,199 after synthesis, 34,145 placed | 27,206 after synthesis, 33,777 placed | partition sign-off run |
-| Top cells (planned 16,000; 32,000 in the limits) | 13,997 after synthesis, 30,715 placed (210 added by the ECO) | 13,971 after synthesis, 30,692 placed | top sign-off run |
-| Outline, partition / top, 17,770 / 92,700 um2 | 17,762 / 92,687 um2 (174.96 x 101.52, 362.88 x 255.42 um) | the same; ports, pins, pin order and outline of release 1.1 kept | sign-off goals and frozen |
-| Partition utilization at RTL freeze, 52% | 51.9% of the synthesized cells | release 1.1's outline | make targets |
-| Channel between partitions, at most 12 um | 10.75 um | 10.75 um | make targets |
-| SLVT share, at most 32% | partition 1.2%, top 7.9% | partition 2.2%, top 9.7% | make targets |
-| Port-register skew across both levels, sign-off's bar (5% of the period) | 31.6 ps against 50 ps; top and partitions 9.2 ps apart | 31.0 ps against 45.45 ps; top 10.0 ps before the partitions | make targets |
-| Router violations, DRC | 0 and 0 at both levels | 0 and 0 at both levels | sign-off runs |
-| Coverage, lines and branches, 90% | 100% and 100% at both levels | 100% and 100% at both levels | sign-off runs |
-| Mutants caught, all / control, 85% / 70% | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 (the same survivors as release 1.1) | sign-off runs |
-| ECO: released cells moved, removed; cells added, at most 400 | 0, 0; 210 (none resized), 373 nets rerouted | | ECO sign-off, frozen and goals |
+| Target | Release 1.1 (1.0 GHz) | Release 1.2, 1.1 GHz grade | Low-power revision, 1873a56 (1.0 GHz, release 1.3 candidate) | Run |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, setup | 1.0 ns: partition +66.5 ps, top +81.6 ps (release 1.0's top +83.1 ps); flat across both levels +45.6 ps | 909 ps: partition +19.7 ps, top +19.5 ps; flat +2.5 ps | 1.0 ns: partition +48.6 ps, top +74.8 ps; flat +44.5 ps | sign-off runs; make eco-layout-checks, grade-layout-checks |
+| Hold at every corner, at least 0 | partition +9.8 ps, top +10.5 ps; flat +10.5 ps | partition +12.3 ps, top +9.4 ps; flat +9.4 ps | partition +11.2 ps, top +10.0 ps; flat +10.0 ps | sign-off runs; flat timing |
+| reg_clk, every other clk edge | 2,000 ps | 1,818 ps, high for 454.5 ps; flat setup +158.7 ps, hold +11.7 ps | 2,000 ps | flat timing |
+| Frame period at 32 lanes, one row in eight decoded again, at most 1,024 cycles | 977 cycles, 32 rows a frame decoded again | 977 cycles, the same bench | 977 cycles, the same bench | bench run workload, FIGURE frame_cycles and redecoded_rows |
+| Pass-through latency, exactly 2 cycles | 2 cycles | 2 cycles | 2 cycles | final netlists, make eco-sim-checks, grade-sim-checks |
+| Outer loop, at most 6 cycles | 6 cycles in all four partitions | 6 cycles in all four partitions | 6 cycles in all four partitions | final netlists |
+| Static IR drop, partition / top, at most 0.5% / 2.5% | 0.40% / 2.20% | 0.44% / 1.98% | 0.26% / 2.14% | sign-off runs |
+| Power, top with partitions | 232.6 mW (estimate) | 250.0 mW (estimate) | 139.5 mW, partition 29.4 mW (estimates; goals 151.2 and 31.0 mW) | top sign-off run, workload activity |
+| Partition cells (planned 26,000; 52,000 in the limits) | 27,199 after synthesis, 34,145 placed | 27,206 after synthesis, 33,777 placed | 27,244 after synthesis, 34,639 placed and 360 spare cells | partition sign-off run |
+| Top cells (planned 16,000; 32,000 in the limits) | 13,997 after synthesis, 30,715 placed (210 added by the ECO) | 13,971 after synthesis, 30,692 placed | 13,969 after synthesis, 30,709 placed and 312 spare cells | top sign-off run |
+| Outline, partition / top, 17,770 / 92,700 um2 | 17,762 / 92,687 um2 (174.96 x 101.52, 362.88 x 255.42 um) | the same; ports, pins, pin order and outline of release 1.1 kept | the same; ports, pins, pin order and outline of release 1.1 kept | sign-off goals and frozen |
+| Partition utilization at RTL freeze, 52% | 51.9% of the synthesized cells | release 1.1's outline | release 1.1's outline | make targets |
+| Channel between partitions, at most 12 um | 10.75 um | 10.75 um | 10.75 um | make targets |
+| SLVT share, at most 32% | partition 1.2%, top 7.9% | partition 2.2%, top 9.7% | partition 1.3%, top 7.9% | make targets |
+| Port-register skew across both levels, sign-off's bar (5% of the period) | 31.6 ps against 50 ps; top and partitions 9.2 ps apart | 31.0 ps against 45.45 ps; top 10.0 ps before the partitions | 29.5 ps against 50 ps; top 19.4 ps before the partitions | make targets |
+| Router violations, DRC | 0 and 0 at both levels | 0 and 0 at both levels | 0 and 0 at both levels | sign-off runs |
+| Coverage, lines and branches, 90% | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | sign-off runs |
+| Mutants caught, all / control, 85% / 70% | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 (the same survivors as release 1.1) | partition 29 of 30 / 18 of 20, top 28 of 30 / 18 of 20 (survivors 17 and 26 are new, see Status) | sign-off runs |
+| ECO: released cells moved, removed; cells added, at most 400 | 0, 0; 210 (none resized), 373 nets rerouted | | ECO sign-off, frozen and goals | | 
+| Spare cells, about 1% of each level, no point of a partition's cell area farther than 25 um from a group | none | none | partition 30 groups, 360 cells, farthest point 16.8 um; top 26 groups, 312 cells along the spine | make lp-checks (spare-cell check) |
 
-All figures come from the release 1.2 run (runs/22_release_1_2.rst) on commit 7804f91, which
-rebuilt release 1.1 byte for byte beside the grade. Figures that rest on the memories'
+The figures of releases 1.1 and 1.2 come from the release 1.2 run (runs/22_release_1_2.rst) on
+commit 7804f91; the release run on 1873a56 (run 26) rebuilt their layouts byte for byte. The
+revision's come from its runs on commit 1873a56 (runs/23_low_power.rst, run 25, and run 26 in
+runs/26_release_1_3.rst), whose layouts are the same byte for byte. Figures that rest on the memories'
 typical-only views (paths through the macros, power, IR drop) are estimates.
 
 ## Status
 
 Closed: release 1.0's two levels, the ECO'd top and the 1.1 GHz grade's two levels signed off
-from one clean `make signoff` (SIGNOFF PASS with `--release` for garut_row_lane, garut_ecc,
-garut_ecc-eco1, garut_row_lane-g1100 and garut_ecc-g1100), with flat timing of both levels of
-each top, the targets that sign-off does not measure, the scan flush through all chains, the
+from one clean `make signoff` (run 22: SIGNOFF PASS with `--release` for garut_row_lane,
+garut_ecc, garut_ecc-eco1, garut_row_lane-g1100 and garut_ecc-g1100), with flat timing of both
+levels of each top, the targets that sign-off does not measure, the scan flush through all chains, the
 four-state runs, both fixed latencies, the proofs of the surviving mutants, the hand-off views of
 release 1.1 and of the grade with their read-back checks, and the bus plan, port budgets and
 pin order held to the ECO'd layout and to the grade's. The bench checks FRAME_FLIPS after every
 frame of six runs, across a core reset in mid-egress, after each reset and counter clear, and at
 the very edge that accepts a frame's last beat; ten wrong copies of the change are each failed
-by some run (`make eco-bench-negative`). The review entries R26 to R32 and S1 to S6 are closed.
+by some run (`make eco-bench-negative`). The review entries R26 to R33, S1 to S6 and P1 to P5 are closed.
+
+Open: release 1.3. The low-power revision meets both power goals and its own checks, but one
+clean `make signoff` has not yet given SIGNOFF PASS for all seven configurations in one run.
+The release run on 1873a56 (run 26, runs/26_release_1_3.rst), from a clean clone with an empty
+build folder, rebuilt all seven layouts byte for byte and gave SIGNOFF PASS with `--release` for
+the three partitions (garut_row_lane, garut_row_lane-g1100, garut_row_lane-lp). Its four
+top-level sign-offs, side by side at -j 4, had passed every check that had ended when they were
+stopped after 73 minutes, because their DRC (193 windows a top, about one a minute each) would
+have run past the time left. The revision's top was then signed off alone in the same clone:
+SIGNOFF PASS with `--release` (31 checks, the frozen check against release 1.1, the goals
+with power_mw, and levels against the revision's partition run of the same clone). Its own checks passed in the same clone (flat timing, targets, bus plan, budgets,
+pin order, four-state runs, scan flush with the spares off the chains and every memory pin
+clocked in shift, latencies, spare cells, memory clock report), and its hand-off was read back
+8 of 8 with the pin order equal to release 1.1's. What is left is one `make signoff SIGNOFF_ARGS=--release` that runs through; on this
+machine it needs about four to five hours as `make signoff` runs the four tops side by side,
+most of it in the tops' DRC.
+
+The revision met both power goals with the plan's first two means: memory clock gating took
+the partition from 47.7 to 30.3 mW, and register clock gates on the min-sum pipeline and the
+wide input registers to 29.3 mW; the spare cells add 0.07 mW (runs/23_low_power.rst). The
+clock tree and cell means were not tried. The memory gates stand beside their memories in both
+levels' clock-tree hooks, and the memory clock pins land within 23 ps of the registers' mean at
+SS with at most 80 ps of slew, where release 1.1's reached 149 ps.
 
 The grade closed without an RTL patch. Its clock-gated registers loaded from m_axis_tready
 (FRAME_FLIPS) sit beside that pin, each chain enters u_lane0 through one flop of the top beside
@@ -111,6 +156,29 @@ stands in eco/. At freeze the partition's outline is 174.96 x 101.52 um (17,762 
 10.75 um channel and a 50 um spine the die is 362.88 x 255.42 um (92,687 um2, 1.42 : 1).
 
 Open and known weaknesses, none of which sign-off fails:
+
+- The revision's register clock gates change what the gated banks hold between valid words, so
+  the patched RTL is not equal to release 1.1's register for register. The memory clock gates
+  are proved equal to release 1.1's memory wrappers for all time (`make lp-proof`, 13 of 13);
+  the register clock gates are covered by release 1.1's bench, whose twelve runs print the same
+  output on the revision's RTL as on release 1.1's (`make lp-bench`). An output-level proof of the register gates (`make
+  lp-register-proof`, at 16 lanes with 2-word memory models) shows every output of the min-sum
+  slice unchanged for all time, but the partition level timed out after 1,260 s, and of its two
+  wrong copies one was found and one left undecided; both targets fail and stand as misses.
+- On the revision's top side of the partition budgets, merged reads -3.9 ps and scan_in -50.6 ps
+  at SS (flat +147.9 and +53.2 ps).
+- The revision's hold at the fast corner is +10.0 ps flat, at the level of release 1.1's.
+- The revision's top has two new mutant survivors, both in the memory clocking it adds: 17
+  holds the enable of u_lane0's edge-sign read gate at 1, which changes no function, only when
+  that memory is clocked, and which `make lp-proof`'s structure check fails on (as on its wrong
+  copy with a check-state read gate always on); 26 holds ren_in of one check-state memory at 1,
+  which its gated read clock makes redundant. No proof of 26 was run.
+- A memory clock gate is clocked from a net above the tree's leaves, so a memory's clock edge
+  follows a shorter branch than its registers'; the latest memory pin of the revision's
+  partition lands 22.2 ps after the registers' mean at SS, where release 1.1's latest was
+  20.8 ps.
+- The memory clock report of `make lp-memory-clocks` reads the layouts in the layout tool with
+  sign-off's extraction; sign-off's clocks and slack checks are the figures that sign off.
 
 - The grade's flat setup margins are thin: +2.5 ps from scan_in to the chains' head flops, a
   path made of hold delay cells that the top's own view needs, +4.2 ps from m_axis_tready to
@@ -159,15 +227,18 @@ Open and known weaknesses, none of which sign-off fails:
 
 ## Hand-off
 
-`make signoff` ends with `make handoff`, which writes build/handoff/ from the ECO'd top and the
-release's partition, and build/handoff_g1100/ from the grade's two levels: for each, the top's
+`make signoff` runs `make handoff`, which writes build/handoff/ from the ECO'd top and the
+release's partition, build/handoff_g1100/ from the grade's two levels and build/handoff_lp/ from
+the low-power revision's: for each, the top's
 GDS with the partitions merged in, LEF, Liberty at the slow, typical and fast corners, netlists,
 SPEF and SDC of both levels (the grade's at 909 ps), and MANIFEST.json with every file's size
 and checksum, the commit, the sign-off runs and the top's origin. It then reads each set back
-(`make check-handoff`, `make grade-check-handoff`). The integration notes describe the views,
-the outline and pins, power, clocks, resets, scan, the pass-through and the budgets, and what
-differs between the grades; doc/pin_order.rst, doc/budgets.rst and doc/bus_plan.rst are
-generated from the ECO'd layout and from the grade's, and checked against both.
+(`make check-handoff`, `make grade-check-handoff`, `make lp-check-handoff`). The integration
+notes describe the views, the outline and pins, power, clocks, resets, scan, the pass-through
+and the budgets, and what differs between release 1.1, the grade and the revision;
+doc/pin_order.rst, doc/budgets.rst and doc/bus_plan.rst are generated from the ECO'd layout,
+the grade's and the revision's, and checked against all three, and doc/spare_cells.rst gives
+the revision's spare cells by level, kind and place.
 
 ## Use
 
@@ -183,8 +254,9 @@ The test command, which CI runs:
 It runs the model's tests, checks that the cases regenerate, runs `signoff --only
 lock,design,bench,coverage,mutants` for garut_row_lane, garut_ecc and the ECO's configuration
 (on the patched copy that `make eco-sources` makes) and `signoff --only lock,design,bench` for
-both configurations of the grade, the partition through placement with its
-flow and floorplan checks and equivalence, `signoff --early` at both levels, the bench at 16, 32
+both configurations of the grade and of the low-power revision (on the copy that `make
+lp-sources` patches), the partition and the revision's partition with its spare cells through
+placement with their flow and floorplan checks, the partition's equivalence, `signoff --early` at both levels, the bench at 16, 32
 and 64 lanes with the workload's frame period at each, and the unit benches
 (`make unit-benches`), and ends with a count of passed and failed steps.
 
@@ -196,14 +268,17 @@ It builds the partition from RTL to GDS with its views and runs its full sign-of
 top against those views and the partition's GDS, and applies the ECO to the top's routed
 database (`make eco`: the patched RTL synthesized, the new cells placed and routed, the GDS
 merged). Beside these it builds the grade's partition and top at 909 ps in build/g1100 (`make
-grade-lane`, `grade-views`, `grade-top`) and runs the grade partition's sign-off. It then runs
-the sign-off of the release's top, of the ECO and of the grade's top side by side, the
-project's own checks of the three tops (`make layout-checks`, `eco-layout-checks` and
-`grade-layout-checks`: flat timing, targets, bus plan; `make sim-checks`, `eco-sim-checks` and
-`grade-sim-checks`: four-state runs, scan flush, fixed latencies), the proofs of the surviving
-mutants (`make mutant-proofs`), writes and reads back both hand-offs (`make handoff`), and holds
-the bus plan, the port budgets and the pin order in doc/ to the ECO'd layout and to the grade's
-(`make eco-doc-checks`, `grade-doc-checks`). `SIGNOFF_ARGS=--release` applies the release bars.
+grade-lane`, `grade-views`, `grade-top`) and the low-power revision's in build/lp (`make
+lp-lane`, `lp-views`, `lp-top`), and runs both partitions' sign-off. It then runs the sign-off
+of the release's top, of the ECO, of the grade's top and of the revision's top side by side, the
+project's own checks of the four tops (`make layout-checks`, `eco-layout-checks`,
+`grade-layout-checks` and `lp-layout-checks`: flat timing, targets, bus plan; `make
+sim-checks`, `eco-sim-checks`, `grade-sim-checks` and `lp-sim-checks`: four-state runs, scan
+flush, fixed latencies), the proofs of the surviving mutants (`make mutant-proofs`), writes and
+reads back the three hand-offs (`make handoff`), holds the bus plan, the port budgets and the
+pin order in doc/ to the ECO'd layout, the grade's and the revision's (`make eco-doc-checks`,
+`grade-doc-checks`, `lp-doc-checks`), and ends with the revision's spare-cell checks and its
+memory clock report (`make lp-checks`). `SIGNOFF_ARGS=--release` applies the release bars.
 The layout stages and the ECO always run on 8 threads, because their results depend on the
 thread count.
 
@@ -212,10 +287,11 @@ thread count.
 | doc/ | specification, interface description, integration notes, review table, bus plan, port budgets, pin order |
 | rtl/ | SystemVerilog of both levels as released in 1.0; sim/ holds the macro and clock-gate models |
 | eco/ | release 1.1's change: patches to the RTL and the bench, and the cells that the ECO adds |
+| lp/ | the low-power revision's patches to the RTL: memory and register clock gates |
 | model/ | Python reference model; tests/model its tests, tests/cases the bench's cases |
 | tb/ | top-level testbench |
 | constraints/ | SDC by level and mode |
-| flow/, scripts/ | layout scripts and settings, the ECO's layout session, the grade's settings (CLK_PERIOD = 909), project checks |
+| flow/, scripts/ | layout scripts and settings, the ECO's layout session, the grade's settings (CLK_PERIOD = 909), the revision's settings (GARUT_REVISION = lp), project checks |
 | signoff/ | sign-off configurations and the locked limits |
 | tools/ | everything that names the implementation tools |
 | runs/ | table and records of runs |
