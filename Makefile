@@ -296,11 +296,14 @@ include scripts/lp_register_proof.mk
 # mutants, the hand-off views of the ECO'd top, the grade and the revision, the documents made
 # from their layouts held against them, and the revision's spare cells and memory clocks. A partition's run comes before its top's, since the check of levels reads it.
 # Steps on the same line work in folders of their own and run side by side; the scan flushes
-# and latency runs share the simulator's cell models, so no two of them run at once.
+# and latency runs share the simulator's cell models, so no two of them run at once. The four
+# top-level sign-offs run one after another with 14 checks at a time: in run 26 one of them alone
+# at 14 ended its 193 DRC windows in 28 minutes, while four side by side at 4 each did about one
+# window a minute each.
 signoff:
 	$(MAKE) -j 3 gds-lane grade-lane lp-lane
 	$(MAKE) -j 3 signoff-front signoff-grade-front signoff-lp-front
-	$(MAKE) -j 4 signoff-top signoff-eco signoff-grade-top signoff-lp-top TOP_SIGNOFF_JOBS=4
+	$(MAKE) -j 1 signoff-top signoff-eco signoff-grade-top signoff-lp-top TOP_SIGNOFF_JOBS=14
 	$(MAKE) -j 4 layout-checks sim-checks mutant-proofs grade-layout-checks
 	$(MAKE) -j 3 eco-layout-checks eco-sim-checks lp-layout-checks
 	$(MAKE) -j 2 handoff grade-sim-checks
