@@ -172,7 +172,12 @@ Open and known weaknesses, none of which sign-off fails:
   holds the enable of u_lane0's edge-sign read gate at 1, which changes no function, only when
   that memory is clocked, and which `make lp-proof`'s structure check fails on (as on its wrong
   copy with a check-state read gate always on); 26 holds ren_in of one check-state memory at 1,
-  which its gated read clock makes redundant. No proof of 26 was run.
+  which its gated read clock makes redundant. `make lp-mutant-proof` (4 of 4) proves the
+  wrapper with that ren_in, or every ren_in, held at 1 equal to the revision's for all time with
+  scan_en at 0, and with scan_en free shows its read data differing after one shift edge while
+  the merge's registers and outputs stay equal for all time, since the merge takes read data only
+  on the edge after a read; `make lp-mutant-proof-negative` finds its three wrong copies. The
+  proofs start from all-zero state and stop at the merge, not the whole top.
 - A memory clock gate is clocked from a net above the tree's leaves, so a memory's clock edge
   follows a shorter branch than its registers'; the latest memory pin of the revision's
   partition lands 22.2 ps after the registers' mean at SS, where release 1.1's latest was
