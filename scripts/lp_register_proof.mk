@@ -1,7 +1,9 @@
-# Output proofs of the register clock gates of the low-power revision: the sources with the memory
-# clock gates alone against those with the register gates too, both with the memory wrappers'
-# release bodies. Lanes and macro depth are cut down, because signal correspondence on the full
-# slice did not finish in the time given to it.
+# Output proofs of the register clock gates of the low-power revision. The sources with the memory
+# clock gates alone are compared with those with the register gates too, both with the memory
+# wrappers' release bodies. The min-sum slice runs with fewer lanes and every macro with fewer words,
+# because signal correspondence on the full slice did not finish in the time given to it. The row
+# lane is proved with its submodules cut out, and holds only if the slice and row buffer proofs
+# pass in the same run.
 LP_REGISTER_PROOF_BUILD ?= build/lp/register_proof
 LP_REGISTER_PROOF_JOBS ?= 2
 LP_REGISTER_PROOF_LANES ?= 16
@@ -13,7 +15,8 @@ lp_register_prove = python3 tests/register_clock_gates/prove.py --release $(ECO_
 
 .PHONY: lp-register-proof lp-register-proof-negative
 
-# every output of the min-sum slice and of the partition, and the staged registers under their valid
+# every output of the min-sum slice, the row buffer and the partition, and the staged registers under
+# their valid
 lp-register-proof: $(LP_PROOF_SOURCE)/.patched $(LP_SOURCE)/.patched
 	mkdir -p $(LP_REGISTER_PROOF_BUILD)
 	$(lp_register_prove) --build $(LP_REGISTER_PROOF_BUILD) > $(LP_REGISTER_PROOF_BUILD)/prove.log 2>&1; \

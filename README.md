@@ -161,10 +161,13 @@ Open and known weaknesses, none of which sign-off fails:
   the patched RTL is not equal to release 1.1's register for register. The memory clock gates
   are proved equal to release 1.1's memory wrappers for all time (`make lp-proof`, 13 of 13);
   the register clock gates are covered by release 1.1's bench, whose twelve runs print the same
-  output on the revision's RTL as on release 1.1's (`make lp-bench`). An output-level proof of the register gates (`make
-  lp-register-proof`, at 16 lanes with 2-word memory models) shows every output of the min-sum
-  slice unchanged for all time, but the partition level timed out after 1,260 s, and of its two
-  wrong copies one was found and one left undecided; both targets fail and stand as misses.
+  output on the revision's RTL as on release 1.1's (`make lp-bench`). The output-level proof of
+  the register gates (`make lp-register-proof`, 3 of 3) holds only with 2-word memory models, from
+  all-zero state and with scan_en at 0. It shows every output of the min-sum slice at 16 lanes
+  and of the row buffer unchanged for all time, each with its merged beat or row input free in
+  the patched copy while the matching valid is low. The row lane is proved with the row buffer,
+  the row decoder and the slice cut out, so its result rests on the other two and holds at the
+  slice's 16 lanes, not at 32. `make lp-register-proof-negative` finds all six wrong copies.
 - On the revision's top side of the partition budgets, merged reads -3.9 ps and scan_in -50.6 ps
   at SS (flat +147.9 and +53.2 ps).
 - The revision's hold at the fast corner is +10.0 ps flat, at the level of release 1.1's.
