@@ -197,3 +197,45 @@ of the partition budgets merged reads -3.9 ps and scan_in -50.6 ps at SS (flat +
 the 52 of the top off the chains, and every one of the top's 48 memory clock pins, the
 partitions' included, sees each of the 3,995 shift edges. The outer loop is 6 cycles and the
 pass-through 2 on the final netlists.
+
+Function
+========
+
+The revision's RTL is held to release 1.1's by proofs and by the bench, none of which is part of
+``make signoff``. Each proof starts from all-zero state, and an undecided or timed-out proof
+fails its target.
+
+==============================  ===========================================================  =========
+Target                          What it shows                                                Result
+==============================  ===========================================================  =========
+``make lp-proof``               every memory wrapper with its gates and a full-depth macro   13 of 13
+                                model equal to release 1.1's for all time with scan_en
+                                free; both levels equal with the release's wrapper bodies;
+                                every macro clock pin on a gate of its own
+``make lp-bench``               release 1.1's twelve bench runs in four states on the        12 of 12
+                                revision's RTL, output equal line for line
+``make lp-register-proof``      the register clock gates leave every output of the min-sum   3 of 3
+                                slice (16 lanes), the row buffer and the row lane unchanged
+                                for all time, with scan_en at 0 and 2-word macro models
+``make lp-mutant-proof``        the top's survivor 26 equal at the check-state wrapper with  4 of 4
+                                scan_en at 0 and at the merge with scan_en free
+==============================  ===========================================================  =========
+
+Their negative targets find every wrong copy: ten for ``lp-proof``, six for
+``lp-register-proof`` and three for ``lp-mutant-proof``.
+
+The register gates make the gated banks hold stale words between valid words, so the proof is
+at the outputs, with a masked copy of each gated register (valid ? register : 0) compared as
+well to close the induction. The slice and the row buffer are proved alone, each with the data
+input that the row lane now holds under its valid (merged beat, row input) replaced in the
+patched copy by a free input while that valid is low. The row lane is then proved with its row
+buffer, row decoder and slice cut out: their outputs become inputs shared by both copies, and
+their inputs outputs that must agree, the held data input as valid ? data : 0. If the cut row
+lane agrees at every step, each cut module sees inputs that the two sub-proofs (or, for the
+identical row decoder, determinism) show give equal outputs, so the shared inputs are what the
+real modules drive and the uncut row lane agrees too. The script checks that every other source
+file is the same in both copies, and passes the row lane only when the slice and the row buffer
+are proved equal in the same run. On this machine the three proofs took 456, 42 and 4 s. The
+slice at 32 lanes and the row buffer at full macro depth did not finish in the time tried (the
+row buffer was stopped after 15 minutes in signal correspondence), so the claim for the full
+partition rests on these reduced sizes and on the bench.
