@@ -419,7 +419,7 @@ those of the min-sum slice's RTL.
      - The low-power revision places groups of spare gates and scan flops in the base layers of
        both levels, about 1% of each level's cells (doc/spare_cells.rst).
      - The revision's layouts (run 25) and their spare-cell check (``make check-spares-lane``,
-       ``check-spares-top``), the release 1.3 run (run 26).
+       ``check-spares-top``), the release 1.3 run (run 28).
      - Fixed. 30 groups, 360 cells in the partition, farthest point 16.8 um from a group; 26
        groups, 312 cells along the top's spine.
    * - P1

@@ -285,6 +285,30 @@ figures there are not final. Overflow and DRC are empty until a run routes.
      - none
      - 0
      - 29.45 / 139.50 mW, IR 0.26% / 2.14%
+   * - 27
+     - f261e04
+     - all seven
+     - release run from a clean clone, cut off with its machine shortly after 07:59 in the
+       revision's top's DRC; six configurations had given SIGNOFF PASS (log lost, see run 28's
+       record)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 28
+     - 7e99d99
+     - all seven
+     - release 1.3 run from a clean clone: SIGNOFF PASS with --release for all seven
+       configurations (six with the lock compared after the run, in runs of their own), every own
+       check of the four tops passes, all seven layouts byte for byte
+     - +48.6 / +74.8, flat +44.5
+     - 0
+     - +11.2 / +10.0, flat +10.0
+     - none
+     - 0
+     - 29.45 / 139.50 mW, IR 0.26% / 2.14%
 
 Records: 01_rtl_bench.rst, 02_mutants_front_end.rst, 03_mutants.rst, 04_lane_place.rst,
 05_top_place.rst, 06_lanes.rst, 07_lane_route.rst, 08_lane_signoff.rst, garut_ecc_signoff.rst
@@ -292,5 +316,6 @@ Records: 01_rtl_bench.rst, 02_mutants_front_end.rst, 03_mutants.rst, 04_lane_pla
 11_final_signoff.rst with 11_signoff_verdicts.txt, 12_redecode_load.rst, 13_mutant_proofs.rst,
 14_release.rst with 14_release_verdicts.txt, 15_eco1.rst, 16_release_1_1.rst with
 16_release_1_1_verdicts.txt, 17_grade.rst (runs 17 to 21), 22_release_1_2.rst with
-22_release_1_2_verdicts.txt, 23_low_power.rst (runs 23 to 25), and 26_release_1_3.rst with
-26_release_1_3_verdicts.txt. Where two levels share a row, the partition's figure comes first.
+22_release_1_2_verdicts.txt, 23_low_power.rst (runs 23 to 25), 26_release_1_3.rst with
+26_release_1_3_verdicts.txt, and 28_release_1_3.rst (runs 27 and 28) with
+28_release_1_3_verdicts.txt. Where two levels share a row, the partition's figure comes first.

@@ -8,9 +8,8 @@ offset min-sum, and rows whose stage symbol changed are decoded again with t = 4
 ASAP7 as a top level (garut_ecc) with four copies of a hardened row-lane partition
 (garut_row_lane) around a spine of top logic and SRAMs, and sustains one frame per 1,024 core
 cycles. Release 1.1 runs at 1.0 GHz, and release 1.2 is a grade of the same block at 1.1 GHz
-that drops in where release 1.1 stands. A low-power revision at 1.0 GHz with spare cells, the
-candidate for release 1.3, drops in there too; its release run has not yet ended in one piece
-(see Releases).
+that drops in where release 1.1 stands. Release 1.3 is a low-power revision at 1.0 GHz with
+spare cells that drops in there too.
 
 ![routed top level](doc/images/garut_ecc.png)
 
@@ -28,7 +27,7 @@ pass-through's output drivers spread over the middle of the spine.
 
 Releases are named by their commit; tags are not kept.
 
-The low-power revision, the candidate for release 1.3, is commit 1873a56. It is release 1.1's
+Release 1.3 is commit 7e99d99, the low-power revision. It is release 1.1's
 function and bench at 1.0 GHz with every memory clock pin behind a clock gate of its own, enabled by its port's
 access and forced on by scan_en (lp/memory_clock_gates.patch), the min-sum pipeline and the
 partition's wide input registers loaded only with a valid word, so that synthesis gates their
@@ -40,10 +39,14 @@ scripts (`make lp-lane`, `lp-views`, `lp-top`), and its configurations garut_row
 garut_ecc-lp include the locked limits of their level, add the goal power_mw (31.0 and 151.2
 mW, 65% of release 1.1) and keep the ports, pins, pin order and outline of release 1.1's final
 DEFs in a [frozen] table. The partition draws 29.4 mW and the top 139.5 mW with its partitions
-on the workload, against 47.7 and 232.6 mW in release 1.1 (runs/23_low_power.rst). The
-revision's partition signed off with `--release` in the release run on that commit (run 26),
-and its top in a run of its own in the same clone; the single run of all seven configurations
-did not end in one piece (see Status).
+on the workload, against 47.7 and 232.6 mW in release 1.1 (runs/23_low_power.rst). From a
+clean clone with an empty build folder, one `make signoff` with `signoff run --release` rebuilt
+all seven layouts byte for byte as their own runs made them and gave SIGNOFF PASS for
+all seven configurations, with every own check of the four tops passing, in 3 h 27 min
+(run 28, runs/28_release_1_3.rst). The project's lock was not beside that clone when the run started, so six of the seven runs
+give lock as not applicable; the revision's top compared it (PASS), and the six others
+compared it after the run in the same clone (`signoff run --only lock`, PASS each). Its layouts are those of commit 1873a56; later
+commits add proofs that `make signoff` does not run, and documents.
 
 Release 1.2 is commit 7804f91, the 1.1 GHz grade. It is release 1.1's function (release 1.0's
 RTL with ECO 1's patch) and bench, synthesized and laid out again with clk at 909 ps in release
@@ -79,7 +82,7 @@ Release 1.0 is commit 94a6615: both levels signed off (runs/14_release.rst).
 
 ## Targets
 
-| Target | Release 1.1 (1.0 GHz) | Release 1.2, 1.1 GHz grade | Low-power revision, 1873a56 (1.0 GHz, release 1.3 candidate) | Run |
+| Target | Release 1.1 (1.0 GHz) | Release 1.2, 1.1 GHz grade | Release 1.3, low-power revision (1.0 GHz) | Run |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, setup | 1.0 ns: partition +66.5 ps, top +81.6 ps (release 1.0's top +83.1 ps); flat across both levels +45.6 ps | 909 ps: partition +19.7 ps, top +19.5 ps; flat +2.5 ps | 1.0 ns: partition +48.6 ps, top +74.8 ps; flat +44.5 ps | sign-off runs; make eco-layout-checks, grade-layout-checks |
 | Hold at every corner, at least 0 | partition +9.8 ps, top +10.5 ps; flat +10.5 ps | partition +12.3 ps, top +9.4 ps; flat +9.4 ps | partition +11.2 ps, top +10.0 ps; flat +10.0 ps | sign-off runs; flat timing |
@@ -103,9 +106,10 @@ Release 1.0 is commit 94a6615: both levels signed off (runs/14_release.rst).
 | Spare cells, about 1% of each level, no point of a partition's cell area farther than 25 um from a group | none | none | partition 30 groups, 360 cells, farthest point 16.8 um; top 26 groups, 312 cells along the spine | make lp-checks (spare-cell check) |
 
 The figures of releases 1.1 and 1.2 come from the release 1.2 run (runs/22_release_1_2.rst) on
-commit 7804f91; the release run on 1873a56 (run 26) rebuilt their layouts byte for byte. The
-revision's come from its runs on commit 1873a56 (runs/23_low_power.rst, run 25, and run 26 in
-runs/26_release_1_3.rst), whose layouts are the same byte for byte. Figures that rest on the memories'
+commit 7804f91; the release 1.3 run on 7e99d99 (run 28) rebuilt their layouts byte for byte and
+gave the same figures. Release 1.3's come from run 28 on commit 7e99d99
+(runs/28_release_1_3.rst), whose layouts are those of run 25 on 1873a56 byte for byte
+(runs/23_low_power.rst). Figures that rest on the memories'
 typical-only views (paths through the macros, power, IR drop) are estimates.
 
 ## Status
@@ -121,21 +125,16 @@ frame of six runs, across a core reset in mid-egress, after each reset and count
 the very edge that accepts a frame's last beat; ten wrong copies of the change are each failed
 by some run (`make eco-bench-negative`). The review entries R26 to R33, S1 to S6 and P1 to P5 are closed.
 
-Open: release 1.3. The low-power revision meets both power goals and its own checks, but one
-clean `make signoff` has not yet given SIGNOFF PASS for all seven configurations in one run.
-The release run on 1873a56 (run 26, runs/26_release_1_3.rst), from a clean clone with an empty
-build folder, rebuilt all seven layouts byte for byte and gave SIGNOFF PASS with `--release` for
-the three partitions (garut_row_lane, garut_row_lane-g1100, garut_row_lane-lp). Its four
-top-level sign-offs, side by side at -j 4, had passed every check that had ended when they were
-stopped after 73 minutes, because their DRC (193 windows a top, about one a minute each) would
-have run past the time left. The revision's top was then signed off alone in the same clone:
-SIGNOFF PASS with `--release` (31 checks, the frozen check against release 1.1, the goals
-with power_mw, and levels against the revision's partition run of the same clone). Its own checks passed in the same clone (flat timing, targets, bus plan, budgets,
-pin order, four-state runs, scan flush with the spares off the chains and every memory pin
-clocked in shift, latencies, spare cells, memory clock report), and its hand-off was read back
-8 of 8 with the pin order equal to release 1.1's. What is left is one `make signoff SIGNOFF_ARGS=--release` that runs through; on this
-machine it needs about four to five hours as `make signoff` runs the four tops side by side,
-most of it in the tops' DRC.
+Closed as well: release 1.3, the low-power revision. From one clean `make signoff` on 7e99d99
+(run 28, runs/28_release_1_3.rst) all seven configurations gave SIGNOFF PASS with `--release`:
+the five above, garut_row_lane-lp and garut_ecc-lp, whose frozen checks hold the ports, pins,
+pin order and outline of release 1.1 and whose goals hold power_mw at 65% of release 1.1. In the
+same run every own check of the four tops passed (flat timing, targets, bus plan, budgets, pin
+order, four-state runs, scan flush with the spares off the chains and every memory clock pin
+clocked in shift, latencies, spare cells, memory clock report, mutant proofs), and the three
+hand-offs were read back 8 of 8. Six of the seven compared the lock in runs of their own after the release run, as said under
+Releases. No item of the work is open; the known
+weaknesses are listed below.
 
 The revision met both power goals with the plan's first two means: memory clock gating took
 the partition from 47.7 to 30.3 mW, and register clock gates on the min-sum pipeline and the
@@ -278,7 +277,8 @@ database (`make eco`: the patched RTL synthesized, the new cells placed and rout
 merged). Beside these it builds the grade's partition and top at 909 ps in build/g1100 (`make
 grade-lane`, `grade-views`, `grade-top`) and the low-power revision's in build/lp (`make
 lp-lane`, `lp-views`, `lp-top`), and runs both partitions' sign-off. It then runs the sign-off
-of the release's top, of the ECO, of the grade's top and of the revision's top side by side, the
+of the release's top, of the ECO, of the grade's top and of the revision's top one after
+another, 14 checks at a time, the
 project's own checks of the four tops (`make layout-checks`, `eco-layout-checks`,
 `grade-layout-checks` and `lp-layout-checks`: flat timing, targets, bus plan; `make
 sim-checks`, `eco-sim-checks`, `grade-sim-checks` and `lp-sim-checks`: four-state runs, scan
