@@ -286,22 +286,23 @@ include scripts/grade_checks.mk
 # the low-power revision
 include scripts/lp.mk
 include scripts/lp_checks.mk
-include scripts/spare_checks.mk
 include scripts/lp_proof.mk
 include scripts/lp_register_proof.mk
-# ECO 2 on the revision's routed top
+# the sources of ROW_FAILED on the revision, which the bench's negative checks read
 include scripts/eco2_sources.mk
-include scripts/eco2.mk
-include scripts/eco2_handoff.mk
-include scripts/eco2_checks.mk
+# release 1.4: the revision's partition and a top with ROW_FAILED and the mends of the port faults
+include scripts/r14.mk
+include scripts/r14_checks.mk
+# spare cells of release 1.4's layouts
+include scripts/spare_checks.mk
 
 # Both levels from RTL to GDS with their sign-off runs, the ECO on the top's routed database
-# with its own sign-off run, and the 1.1 GHz grade and the low-power revision of both levels
-# beside them, with ECO 2 on the revision's routed top; then the project's own checks of the five
-# tops, the proofs of the surviving mutants, the hand-off views of the ECO'd top, the grade, the
-# revision and ECO 2, the documents made from their layouts held against them, and the
-# revision's and ECO 2's spare cells and memory clocks. A partition's run comes before its top's,
-# since the check of levels reads it.
+# with its own sign-off run, the 1.1 GHz grade and the low-power revision of both levels beside
+# them, and release 1.4's top against the revision's partition; then the project's own checks
+# of the five tops, the proofs of the surviving mutants, the hand-off views of the ECO'd top, the
+# grade, the revision and release 1.4, the documents made from their layouts held against them,
+# the bench's negative checks of release 1.4, and the spare cells and memory clocks. A
+# partition's run comes before its top's, since the check of levels reads it.
 # Steps on the same line work in folders of their own and run side by side; the scan flushes
 # and latency runs share the simulator's cell models, so no two of them run at once. The five
 # top-level sign-offs run one after another with 14 checks at a time: in run 26 one of them alone
@@ -310,12 +311,13 @@ include scripts/eco2_checks.mk
 signoff:
 	$(MAKE) -j 3 gds-lane grade-lane lp-lane
 	$(MAKE) -j 3 signoff-front signoff-grade-front signoff-lp-front
-	$(MAKE) -j 1 signoff-top signoff-eco signoff-grade-top signoff-lp-top signoff-eco2 TOP_SIGNOFF_JOBS=14
+	$(MAKE) -j 1 signoff-top signoff-eco signoff-grade-top signoff-lp-top signoff-r14-top TOP_SIGNOFF_JOBS=14
 	$(MAKE) -j 4 layout-checks sim-checks mutant-proofs grade-layout-checks
 	$(MAKE) -j 3 eco-layout-checks eco-sim-checks lp-layout-checks
-	$(MAKE) -j 3 handoff grade-sim-checks eco2-layout-checks
+	$(MAKE) -j 3 handoff grade-sim-checks r14-layout-checks
 	$(MAKE) -j 4 eco-doc-checks grade-doc-checks lp-doc-checks lp-sim-checks
-	$(MAKE) -j 3 eco2-doc-checks eco2-sim-checks eco2-timing
+	$(MAKE) -j 2 r14-doc-checks r14-sim-checks
+	$(MAKE) r14-bench-negative
 	$(MAKE) lp-checks
 
 # release 1.0's partition and top, and ECO 1 on the top
@@ -330,10 +332,10 @@ signoff-grade-front: signoff-grade-lane
 	$(MAKE) grade-views
 	$(MAKE) grade-top
 
-# the revision's partition with its run, its views, the revision's top and ECO 2 on it
+# the revision's partition with its run, its views, the revision's top and release 1.4's
 signoff-lp-front: signoff-lp-lane
 	$(MAKE) lp-views
 	$(MAKE) lp-top
-	$(MAKE) eco2
+	$(MAKE) r14-top
 
 .PHONY: signoff

@@ -33,7 +33,7 @@ GROUPS = (
 
 
 # the name of each revision in its markers; a speed grade is named by its own name
-REVISIONS = {"lp": "low-power revision", "eco2": "low-power revision with ECO 2"}
+REVISIONS = {"lp": "low-power revision", "eco2": "low-power revision with ECO 2", "r14": "release 1.4 top"}
 
 
 def markers(grade):

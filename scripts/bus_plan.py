@@ -948,7 +948,8 @@ def place(points, units):
 
 # the name of each speed grade or revision in its markers, and the target that rewrites its tables
 VARIANTS = {"lp": ("low-power revision", "make lp-doc-update"),
-            "eco2": ("low-power revision with ECO 2", "make eco2-doc-update")}
+            "eco2": ("low-power revision with ECO 2", "make eco2-doc-update"),
+            "r14": ("release 1.4 top", "make r14-doc-update")}
 
 
 def variant(grade):

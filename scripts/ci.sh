@@ -35,7 +35,7 @@ signoff_partial() {
 }
 
 # Mutants and coverage run on release 1.0's two levels and on every level whose RTL differs from
-# theirs: ECO 1's top, both levels of the low-power revision and ECO 2's top. The 1.1 GHz grade
+# theirs: ECO 1's top, both levels of the low-power revision and release 1.4's top. The 1.1 GHz grade
 # has release 1.0's partition RTL and ECO 1's top RTL, so it runs lock, design and bench alone.
 function_checks=lock,design,bench,coverage,mutants
 
@@ -68,9 +68,9 @@ lp_group() {
 
 # Both partitions' placements read the release's outline, which the first of them makes, so they
 # stay in one group.
-eco2_flow_group() {
-  step eco2_function signoff_partial signoff/garut_ecc_eco2.toml --only $function_checks \
-    -j "$threads" --out build/signoff/ci_eco2_function
+r14_flow_group() {
+  step r14_function signoff_partial signoff/garut_ecc_r14.toml --only $function_checks \
+    -j "$threads" --out build/signoff/ci_r14_function
   step lane_flow make NUM_CORES="$threads" place-lane check-floorplan
   step lane_equivalence make NUM_CORES="$threads" equivalence-lane
   step lane_early signoff_partial signoff/garut_row_lane.toml -j "$threads" \
@@ -85,10 +85,10 @@ eco2_flow_group() {
 
 step model python3 -m pytest -q tests/model
 step cases bash -c "python3 model/generate_cases.py && git diff --exit-code --stat -- tests/cases"
-# the patched sources, which the ECOs', the grade's and the revision's configurations read
+# the patched sources, which the ECO's, the grade's, the revision's and release 1.4's configurations read
 step eco_sources make eco-sources
 step lp_sources make lp-sources
-step eco2_sources make eco2-sources
+step r14_sources make r14-sources
 
 release_group &
 release_pid=$!
@@ -96,9 +96,9 @@ eco_group &
 eco_pid=$!
 lp_group &
 lp_pid=$!
-eco2_flow_group &
-eco2_flow_pid=$!
-wait $release_pid $eco_pid $lp_pid $eco2_flow_pid
+r14_flow_group &
+r14_flow_pid=$!
+wait $release_pid $eco_pid $lp_pid $r14_flow_pid
 
 echo
 while read -r verdict name seconds; do

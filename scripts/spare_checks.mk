@@ -1,7 +1,7 @@
-# spare cells of the low-power revision's final layouts: groups, ties, clocks and spread; and their
-# use by ECO 2 on the top
+# spare cells of the final layouts of release 1.4, the revision's partition and release 1.4's top:
+# groups, ties, clocks and spread
 SPARE_LANE_DEF ?= $(LP_LANE_RESULTS)/6_final.def
-SPARE_TOP_DEF ?= $(LP_TOP_RESULTS)/6_final.def
+SPARE_TOP_DEF ?= $(R14_TOP_RESULTS)/6_final.def
 SPARE_TOP_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 	$(LP_DIR)/$(TOP)/lane/$(LANE).lef
@@ -16,7 +16,7 @@ SPARE_TOP_GROUPS = 26
 SPARE_TOP_GAP_UM = 40
 SPARE_TABLES = build/lp_checks/spare_cells
 
-.PHONY: check-spares-lane check-spares-top check-spares-eco2 check-spares-negative check-spares-eco2-negative
+.PHONY: check-spares-lane check-spares-top check-spares-negative
 
 check-spares-lane: $(SPARE_LANE_DEF)
 	mkdir -p $(SPARE_TABLES)
@@ -28,32 +28,14 @@ check-spares-top: $(SPARE_TOP_DEF)
 	python3 scripts/check_spares.py --def $< --lef $(SPARE_TOP_LEFS) --max-distance $(SPARE_DISTANCE_UM) \
 		--groups $(SPARE_TOP_GROUPS) --spine --max-gap $(SPARE_TOP_GAP_UM) --rst $(SPARE_TABLES)/$(TOP).rst
 
-# ECO 2's top: spares in use must have every input on a driven net and drive loads, its flops
-# stay off the chains, the free ones are held as in the release, and the spares taken against
-# the release's top must be those of the ECO's map
-# the ECO's names are read in recipes alone, since its make file comes later
-SPARE_ECO2_DEF = $(ECO2_RESULTS)/6_final.def
-SPARE_ECO2_MAP = $(ECO2_DIR)/map/map.txt
-check-spares-eco2:
-	mkdir -p $(SPARE_TABLES)
-	for file in $(SPARE_ECO2_DEF) $(SPARE_TOP_DEF) $(SPARE_ECO2_MAP); do \
-		test -s $$file || { echo "check-spares-eco2: $$file is missing"; exit 1; }; done
-	python3 scripts/check_spares.py --def $(SPARE_ECO2_DEF) --lef $(SPARE_TOP_LEFS) --max-distance $(SPARE_DISTANCE_UM) \
-		--groups $(SPARE_TOP_GROUPS) --spine --max-gap $(SPARE_TOP_GAP_UM) --start $(SPARE_TOP_DEF) \
-		--label "ECO 2" --map $(SPARE_ECO2_MAP) --use-rst $(SPARE_TABLES)/$(TOP)_eco2.rst
-
-# the spare cells' places in the integration notes, and their use after ECO 2, held to the
-# layouts, or written from them with SPARE_DOC_UPDATE=1
+# the spare cells' places in the integration notes held to the layouts of release 1.4, or written
+# from them with SPARE_DOC_UPDATE=1
 SPARE_DOC = doc/spare_cells.rst
 .PHONY: spare-doc
-spare-doc: check-spares-lane check-spares-top check-spares-eco2
+spare-doc: check-spares-lane check-spares-top
 	python3 scripts/spare_doc.py --doc $(SPARE_DOC) --lane $(SPARE_TABLES)/$(LANE).rst --top $(SPARE_TABLES)/$(TOP).rst \
-		--eco2 $(SPARE_TABLES)/$(TOP)_eco2.rst $(if $(filter 1,$(SPARE_DOC_UPDATE)),--update,--check)
+		$(if $(filter 1,$(SPARE_DOC_UPDATE)),--update,--check)
 
-# the check fails on broken copies of the partition's DEF, and of ECO 2's
-check-spares-negative: $(SPARE_LANE_DEF) check-spares-eco2-negative
+# the check fails on broken copies of the partition's DEF
+check-spares-negative: $(SPARE_LANE_DEF)
 	scripts/check_spares_negative.sh $< $(LANE_LEFS)
-
-check-spares-eco2-negative:
-	SPARE_CHECKS_WORK=build/spare_checks_eco2 scripts/check_spares_negative.sh \
-		--eco $(SPARE_TOP_DEF) $(SPARE_ECO2_MAP) $(SPARE_ECO2_DEF) $(SPARE_TOP_LEFS)

@@ -19,7 +19,7 @@ def main():
     parser.add_argument("--doc", required=True)
     parser.add_argument("--lane", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--eco2", required=True)
+    parser.add_argument("--eco2", help="ECO 2's use of the top's spares, for a document that has its tables")
     mode = parser.add_mutually_exclusive_group(required=True)
     mode.add_argument("--check", action="store_true")
     mode.add_argument("--update", action="store_true")
@@ -27,7 +27,8 @@ def main():
 
     text = Path(args.doc).read_text()
     faults = []
-    for level, table in (("lane", args.lane), ("top", args.top), ("eco2", args.eco2)):
+    tables = [("lane", args.lane), ("top", args.top)] + ([("eco2", args.eco2)] if args.eco2 else [])
+    for level, table in tables:
         begin, end = MARKERS[level]
         if begin not in text or end not in text:
             sys.exit(f"spare doc: {args.doc} lacks the markers of the {LABELS[level]}")
