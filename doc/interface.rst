@@ -57,17 +57,31 @@ A frame is 320 beats, and s_axis_tlast must be high on beat 320 only. Beat j car
 bits 128 j to 128 j + 127, and row r of the frame is stream bits 160 r to 160 r + 159, row bit
 i at stream bit 160 r + i.
 
-s_axis_tready is low in every cycle that follows a clk edge at which rst_n is low, in the
-first cycle that follows the edge at which rst_n is seen high again, while no row buffer is
-free, while ingest is paused for a re-decode (at a boundary of a 5-beat group), and
-while the hold bit keeps a frame from starting.
+s_axis_tready is low in the following cycles.
+
+================================  ====================================================================
+Cause                             Cycles with s_axis_tready low
+================================  ====================================================================
+core reset                        the core's reset cycles (see Resets) and the 8 cycles after them,
+                                  so a waiting beat is taken at the ninth clk edge after the one that
+                                  ends the last reset cycle
+end of a frame, whole or dropped  from the edge that accepts its last beat until its rows have left
+                                  the first-pass pipelines, at most 30 + 512 / LANES cycles
+                                  (46 at 32 lanes)
+no free row buffer                until a row buffer is freed
+re-decode pause                   from a frame's first check pass until its re-decode has ended.
+                                  Ready falls after a beat that ends a 5-beat group and after any
+                                  cycle that takes no beat, at any place in a group. Beats that are
+                                  being discarded are still accepted.
+hold bit                          while it keeps a frame from starting, see Row flags
+================================  ====================================================================
 
 Framing errors. The frame count starts at the first beat after reset or after a tlast.
 
 =======================================  ==============================================================
 Case                                     Outcome
 =======================================  ==============================================================
-tlast on beat n < 320                    the n beats are dropped, the buffer is freed, FRAMES_DROPPED
+tlast on beat n, for n from 1 to 319     the n beats are dropped, the buffer is freed, FRAMES_DROPPED
                                          counts 1 and the cause DROPPED is set
 beat 320 without tlast                   the frame is dropped likewise, and every beat up to and
                                          including the next tlast is accepted and discarded
@@ -109,12 +123,16 @@ AXI4-Lite, 32-bit data, 12-bit byte address, clocked by reg_clk. The slave handl
 transaction at a time. A write needs AW and W, in either order or together. When a read and a
 write are both pending at a register-clock edge the write goes first. Partial writes apply
 s_axil_wstrb. Writes to read-only or unmapped addresses are ignored and answered OKAY, and
-reads of unmapped addresses return 0 with OKAY.
+reads of unmapped addresses return 0 with OKAY. Bits that a register's row does not name read 0
+and ignore writes, and FLAG_RELEASE and COUNTER_CLEAR read 0.
 
 A read below 0x800 that is not taken together with a write is answered at the register edge
 after the one that accepts its address. s_axil_rvalid rises at that edge, and s_axil_rdata
 holds the value of the core cycle that ends at it. A write is answered at the register edge
-after the one that accepts the later of its AW and W, and s_axil_bvalid rises there.
+after the one that accepts the later of its AW and W, and s_axil_bvalid rises there. A read
+below 0x800 whose address is accepted while a write is open, from the edge that takes the
+write's first channel to the edge that takes its response, is answered at the register edge
+after the one that takes the write's response.
 
 Each domain takes its reset through one register. The register domain is in reset in every
 register cycle that follows a reg_clk edge at which reg_rst_n is low, and in the register
@@ -128,7 +146,11 @@ Address     Name                Access  Reset        Content
 0x000       ID                  RO      0x47454343   block identifier
 0x004       CAPABILITY          RO      see content  7:0 LANES, 15:8 partitions (4), 23:16 iterations (4)
 0x008       CTRL                RW      0            0 hold: ingest waits for released flags
-0x00C       STATUS              RO      0            0 ingest held by the hold bit, 1 a frame in flight
+0x00C       STATUS              RO      0            0 ingest held by the hold bit, 1 a frame in flight. Bit 1 is
+                                                     set at the second clk edge after the one that accepts a
+                                                     frame's first beat, and is cleared at the second clk edge
+                                                     after the one that accepts its last beat at egress or the
+                                                     beat that drops it, unless another frame is then in flight.
 0x010       CFG_RELIABILITY     RW      0x0537       3-bit magnitudes: 2:0 outcome 0, 5:3 outcome 1, 8:6 outcome 2,
                                                      11:9 outcome 3, 14:12 failed (reset: 7, 6, 4, 2, 0)
 0x014       CFG_OFFSET          RW      1            1:0 min-sum offset
@@ -149,14 +171,17 @@ Address     Name                Access  Reset        Content
 Configuration. CFG_RELIABILITY and CFG_OFFSET are copied into the frame when its first beat is
 accepted and travel with it, so a write while frames are in flight affects only later frames.
 
-Counters are 32 bits on clk and wrap. They count when the event happens: FRAMES_DONE,
-FRAMES_FAILED at frame completion, FRAMES_DROPPED at the dropping tlast or beat, ROWS_* when
-the row's beat is accepted at egress. A read returns the value of a single core cycle.
+Counters are 32 bits on clk and wrap. FRAMES_DONE and FRAMES_FAILED count at frame
+completion. ROWS_* count at the second clk edge after the one that accepts the row's beat at
+egress, and FRAMES_DROPPED counts, and DROPPED is set, at the second clk edge after the one that
+accepts the dropping beat. A beat accepted at egress at the clk edge at which rst_n is first
+low is neither counted nor sets a cause. A read returns the value of a single core cycle.
 FRAMES_DONE counts every complete frame, failed ones included. Frame numbers start at 0 after
 rst_n, and LAST_FRAME reads 0 with bit 16 clear until a frame completes.
 
-COUNTER_CLEAR and IRQ_STATUS writes reach the core as one core-cycle pulse each. A counter
-event in the same cycle as the clear is lost.
+COUNTER_CLEAR, IRQ_STATUS and FLAG_RELEASE writes reach the core as one core-cycle pulse each,
+which acts at the second clk edge after the register edge at which s_axil_bvalid rises for the
+write. A counter event in the same cycle as the clear is lost.
 
 Interrupt causes
 ----------------
@@ -172,14 +197,12 @@ Bit  Cause       Set
 0    DONE        when a frame completes (LAST_FRAME shows it)
 1    FAILED      when a frame completes whose outer decode failed
 2    DROPPED     when a frame is dropped for a framing error
-3    ROW_FAILED  at the second clk edge after the one that accepts a beat with m_axis_tuser[3]
-                 set, the edge at which ROWS_FAILED counts that row
+3    ROW_FAILED  at the edge at which ROWS_FAILED counts a beat accepted with m_axis_tuser[3] set
 ===  ==========  ==============================================================================
 
 A frame whose outer decode succeeds can still send failed rows, which FAILED does not report,
-so ROW_FAILED lets software start a read retry of the page without polling ROWS_FAILED. The
-pulse of a clearing write acts at the second clk edge after the register edge at which
-s_axil_bvalid rises for the write, and a cause set at that same edge stays set. irq changes
+so ROW_FAILED lets software start a read retry of the page without polling ROWS_FAILED. A
+cause set at the edge at which an IRQ_STATUS write clears it stays set. irq changes
 only at register edges, and after each edge it shows whether a cause and its enable bit were
 both set in the core cycle that ended there.
 
@@ -215,10 +238,10 @@ reg_rst_n and COUNTER_CLEAR leave it unchanged.
 Row flags
 ---------
 
-=======  ================================================
+=======  =========================================================================================
 Bits     Field
-=======  ================================================
-7:0      stage symbol (first pass, or decided after a re-decode)
+=======  =========================================================================================
+7:0      stage symbol, the decided one after a re-decode that corrects the row, else the first pass's
 15:8     raw S7
 18:16    number of recorded locations
 19       failed
@@ -226,19 +249,26 @@ Bits     Field
 21       frame failed
 23:22    zero
 31:24    frame number, low 8 bits
-=======  ================================================
+=======  =========================================================================================
 
 Bank b holds the frames whose number is b modulo 2. A frame's flags are valid from its
 completion (LAST_FRAME shows it and the DONE cause is set) until the first first-pass report of
-the frame numbered two higher. Software checks the frame number in each word. With CTRL.hold
-set, a new frame does not start its ingest while its bank holds a complete frame that has not
-been released through FLAG_RELEASE; s_axis_tready stays low and STATUS bit 0 is set.
+the next frame to start in its bank, even one that is then dropped. Software checks the frame
+number in each word. With CTRL.hold set, a new frame does not start its ingest while its bank
+holds a complete frame that has not been released through FLAG_RELEASE; s_axis_tready stays low
+and STATUS bit 0 is set. A FLAG_RELEASE write acts on the complete frame that its bank holds
+when the write reaches the core. It has no effect on a frame that completes later. The start of
+a frame in a bank, even one that is then dropped, also ends the bank's wait for a release.
 
-A flag read is served by the core, which gives the first-pass reports priority on the bank;
-the answer takes a few register-clock cycles. Reports of the four partitions that wait for the
-bank in the same cycles are written in an order that is not specified. A frame that never
-completes, such as one lost to a core reset, leaves in its bank whichever of its reports were
-written before, and those words carry no defined result.
+A flag read is served by the core, which gives the partitions' reports priority on the bank.
+s_axil_rvalid rises 4 register-clock cycles after the edge that accepts the address when no
+report waits for the bank, and at most 6 under the heaviest report traffic, since each
+partition reports at most once every 5 core cycles and the bank is then never busy for more
+than 4 core cycles in a row. For a read taken together with a write, these count from the edge
+that takes the write's response. Reports of the four partitions that wait for the bank in the
+same cycles are written in an order that is not specified. A frame that never completes, such
+as one lost to a core reset, leaves in its bank whichever of its reports were written before,
+and those words carry no defined result.
 
 Resets
 ======
@@ -247,26 +277,34 @@ Resets
 Event                      Outcome
 =========================  ========================================================================
 rst_n low alone            every core register is reset: frames in flight are lost, both row
-                           buffers and flag banks are free (their contents stay), counters,
-                           FRAME_FLIPS and interrupt causes are 0, s_axis_tready and
-                           m_axis_tvalid are low. The
-                           register domain keeps its configuration and enables. A flag read that
-                           is pending or arrives while the core is in reset, or within two core
-                           cycles after, is answered SLVERR with data 0.
+                           buffers and flag banks are free (their contents stay, the flag words'
+                           frame-failed bit included), counters, FRAME_FLIPS and interrupt causes
+                           are 0, s_axis_tready and m_axis_tvalid are low. The register domain
+                           keeps its configuration and enables. A flag read whose address is
+                           accepted no later than the clk edge that ends the core's last reset
+                           cycle, and that is not answered by the edge that ends its first, is
+                           answered SLVERR with data 0. For a read taken together with a write,
+                           the edge that takes the write's response counts as its acceptance.
+                           Every other flag read is answered normally.
 reg_rst_n low alone        every register-domain register is reset: CTRL, configuration and
                            IRQ_ENABLE return to their reset values and irq is low in the
                            register domain's reset cycles. A pending
                            transaction is dropped without a response, and a flag read that the
-                           core was serving is cancelled. Frames in flight continue.
+                           core was serving is cancelled. A write whose response is due at the
+                           reg_clk edge at which reg_rst_n is first low is carried out, though
+                           its response is not seen. Frames in flight continue.
 both                       both of the above. reg_clk runs during both, since reg_clk_en has no
                            reset on its path.
 =========================  ========================================================================
 
-The core is in reset in every cycle that follows a clk edge at which rst_n is low, and in the
-cycle after the edge at which rst_n is seen high again; the partitions take the reset through one
-more register. No port accepts a transfer while the logic behind it is in reset, because every
-accepting output (s_axis_tready and the s_axil readies) is the AND of its register and the
-domain's registered reset. The pass-through ignores both resets.
+The core is in reset in every cycle that follows a clk edge at which rst_n is low and in the
+cycle after the edge h at which rst_n is seen high again, and after rst_n low at one edge alone
+also in the cycle after that. Its last reset cycle thus ends at h + 1, or at h + 2 after a
+single low edge. The top holds its reset for two cycles at least, because the partitions take
+the reset through one more register and must be in reset at the top's last reset edge. No port
+accepts a transfer while the logic behind it is in reset, because every accepting output
+(s_axis_tready and the s_axil readies) is the AND of its register and the domain's registered
+reset. The pass-through ignores both resets.
 
 Partition ports
 ===============

@@ -190,8 +190,9 @@ decode takes about 935 cycles, within the frame period of 1,024. Measured in the
 to 970.
 
 Re-decode and egress. From the first check pass until the re-decode has ended, the scheduler
-pauses ingest at a boundary of a 5-beat group. After the last check pass it waits until every
-partition's first-pass pipeline is empty and commands the re-decode. Each partition reads its
+pauses ingest, which stops at the end of a 5-beat group or after the first cycle that takes no
+beat. After the last check pass it waits until ingest has stopped and every partition's
+first-pass pipeline is empty, and commands the re-decode. Each partition reads its
 64 rows from the frame's row buffer in order, one every other cycle, and starts the row decoder
 on each row that needs it while the scan goes on. The decoder's records are written back between
 the reads. The scheduler then resumes ingest. The re-decode uses the row path and the row buffer
@@ -245,8 +246,8 @@ Row flags
 The row flags are two 256x32 memories at the top, one per row buffer, so a bank is reused every
 second frame. Each word holds the row's record with the low 8 bits of its frame number. A
 frame's flags stand from the end of its re-decode (the frame is complete) until the first
-first-pass report of the frame after next. With the hold bit set, ingest does not start a frame
-whose bank holds a complete frame that software has not released.
+first-pass report of the next frame to start in its bank. With the hold bit set, ingest does not
+start a frame whose bank holds a complete frame that software has not released.
 
 Units
 =====
