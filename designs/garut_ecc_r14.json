@@ -65,20 +65,16 @@
     "plusargs": [
       "+test=workload",
       "+test=random_load",
-      "+test=core_reset",
+      "+test=core_reset,short_reset",
       "+test=reg_reset",
       "+test=both_resets",
-      "+test=backpressure",
+      "+test=backpressure,group_stop",
       "+test=axil",
-      "+test=flags",
+      "+test=flags,failed_flags",
       "+test=redecode",
       "+test=config",
-      "+test=framing",
-      "+test=outer_fail",
-      "+test=short_reset",
-      "+test=one_beat",
-      "+test=failed_flags",
-      "+test=group_stop"
+      "+test=framing,one_beat",
+      "+test=outer_fail"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # usage: scripts/r14_bench_negative.sh, after make eco2-sources and with the mended sources in
-# build/r14/src; DESIGN names the design file whose list and runs are used
+# build/r14/src; DESIGN names the design file whose list and runs are used. A run may name
+# several tests with commas between them, and a copy is caught when the named test fails in the
+# run that holds it.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-design=${DESIGN:-designs/garut_ecc_eco2.json}
+design=${DESIGN:-designs/garut_ecc_r14.json}
 delivered=build/eco2/src
 mended=build/r14/src
 mend_patch=r14/port_faults.patch
@@ -12,7 +14,6 @@ bench_patch=r14/port_faults_bench.patch
 work=build/r14/bench_negative
 threads=${SIM_THREADS:-2}
 jobs=${SIM_JOBS:-2}
-new_runs="short_reset one_beat failed_flags group_stop"
 
 if [ ! -f "$delivered/.patched" ] || [ ! -d "$mended/rtl" ]; then
   echo "negative: no patched sources in $delivered or $mended, run make eco2-sources" >&2
@@ -34,7 +35,7 @@ without_reset_hold	test=short_reset	m_axis_tvalid is high 4 cycles after a core 
 without_drop_priority	test=one_beat	0 of the 320 beats of the frame after a one-beat frame from idle were taken within 1000 cycles of it
 without_failed_bit_kept	test=failed_flags	row flags of frame 0 row 0 after a core reset of 2 edges: 00004949, before it 00204949
 without_group_pause	test=group_stop	frame 1 did not leave egress within * cycles of its last beat, with the upstream stopped after beat 1 of frame 2 (inside a 5-beat group)
-reset_delayed	test=short_reset	m_axis_tvalid is high in the cycle after an edge at which rst_n is low
+reset_delayed	test=core_reset	s_axis_tready is high in a cycle in which the core is in reset
 EOF
 )
 
@@ -73,12 +74,12 @@ apply_exactly "$work/bench" "$bench_patch"
 
 # one file list a run, with the RTL of the given folder and the patched bench
 write_lists() {
-  python3 - "$1" "$2" "$design" "$work/bench/tb" "$new_runs" <<'PYTHON'
+  python3 - "$1" "$2" "$design" "$work/bench/tb" <<'PYTHON'
 import json
 import os
 import sys
 
-folder, rtl, design_file, bench, new_runs = sys.argv[1:]
+folder, rtl, design_file, bench = sys.argv[1:]
 design = json.load(open(design_file))
 files = ["sim/macros/fakeram7_64x256.sv", "sim/macros/fakeram7_256x32.sv",
          "sim/macros/fakeregfile_64x64.sv", "sim/cells/ICGx1_ASAP7_75t_R.sv"]
@@ -90,9 +91,7 @@ for path in design["bench"]["files"]:
     if "/tb/" not in path:
         sys.exit(f"negative: {path} is not in a tb folder")
     files.append(os.path.join(bench, path.split("/tb/", 1)[1]))
-plusargs = list(design["bench"]["plusargs"])
-plusargs += [f"+test={run}" for run in new_runs.split() if f"+test={run}" not in plusargs]
-for number, arguments in enumerate(plusargs):
+for number, arguments in enumerate(design["bench"]["plusargs"]):
     with open(os.path.join(folder, f"run{number:02d}.f"), "w") as listing:
         listing.write("\n".join(files + arguments.split() + ["+period_ns=1"]) + "\n")
 PYTHON
@@ -167,8 +166,8 @@ while IFS=$'\t' read -r name expected_run message; do
     write_lists "$folder" "$folder/rtl"
     run_all "$folder" > "$folder/results.txt"
   fi
-  failing=$({ grep -v "	PASS$" "$folder/results.txt" || true; } | cut -f1 | sed 's/^test=//' | paste -sd, -)
-  line=$({ grep "^$expected_run	" "$folder/results.txt" || echo "	no such run"; } | cut -f2-)
+  failing=$({ grep -v "	PASS$" "$folder/results.txt" || true; } | cut -f1 | sed 's/^test=//' | paste -sd' ' -)
+  line=$({ grep -E "^test=([a-z_]+,)*${expected_run#test=}(,[a-z_]+)*	" "$folder/results.txt" || echo "	no such run"; } | cut -f2-)
   # shellcheck disable=SC2053
   if [[ "$line" == "BENCH FAIL test ${expected_run#test=} cycle "*$message* ]]; then
     caught=$((caught + 1))
