@@ -329,21 +329,17 @@ FF      merged_data_q[168]$_DFFE_PP_/CLK                      241.4 / 202.4  250
 
 .. end of the tables of the low-power revision written by scripts/budgets.py
 
-ECO 2
-=====
+Release 1.4
+===========
 
-ECO 2 keeps the revision's partition, its SDC and its run, and changes only the top's routing,
-where the change's gates load some released nets, the core reset among them. The figures are
-defined as above and come from the ECO'd top's sign-off run and the revision's partition run,
-timed at 1,000 ps. Against the revision's tables, only rst_n moves by more than 0.5 ps: a gate of
-the change loads the output of the core reset register, which drives the partitions' rst_n, and
-the top's setup slack of the group falls from +82.8 to +72.9 ps while its hold slack rises from
-+79.5 to +83.1 ps.
+Release 1.4 keeps the revision's partition, its SDC and its run, and lays the top out again. The
+figures are defined as above and come from release 1.4's top run and the revision's partition
+run, timed at 1,000 ps.
 
-.. tables of the low-power revision with ECO 2 written by scripts/budgets.py
+.. tables of the release 1.4 top written by scripts/budgets.py
 
-Figures from ECO 2's layout and sign-off run of the top (run 29), with the low-power revision's
-partition run, in ps.
+Figures from release 1.4's top and the low-power revision's partition, with their sign-off runs
+of the release 1.4 run (run 31), in ps.
 
 Budgets of each port group, as the partition's SDC sets them:
 
@@ -372,20 +368,20 @@ outside, pin by pin:
 ========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
 Group     Setup inside  Setup outside  Setup flat  Setup flat less sum  Hold inside  Hold outside  Hold flat  Hold flat less sum
 ========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
-row_in    +49.1         +34.2          +157.2      +15.9 to +46.5       +15.7        +20.3         +61.3      +11.5 to +25.1
-row_read  +69.6         +440.4         +543.3      +24.5 to +36.0       +24.3        +15.5         +59.8      +13.7 to +18.3
-row_out   +103.9        +0.4           +130.1      -9.8 to +19.0        +42.7        +20.8         +67.6      -6.5 to +2.2
-report    +74.5         +76.2          +192.5      -3.0 to +18.7        +43.7        +19.2         +76.3      -12.7 to +0.7
-partial   +86.4         +59.8          +205.7      -16.2 to +18.6       +31.1        +7.8          +45.1      -6.2 to +1.3
-merged    +64.2         -3.9           +147.9      +10.8 to +46.4       +6.3         +17.9         +45.6      +9.1 to +24.2
-sched     +76.5         +138.4         +263.1      +16.7 to +40.1       +11.8        +31.8         +62.9      +10.7 to +18.7
-status    +105.4        +210.5         +329.4      -3.9 to +14.0        +36.6        +31.7         +65.8      -7.6 to -2.1
-cfg       +114.7        +66.0          +213.1      +16.4 to +33.3       +10.2        +39.3         +66.7      +15.1 to +22.1
-rst_n     +125.3        +72.9          +220.5      +21.3 to +27.6       +12.7        +83.1         +113.8     +15.5 to +20.4
+row_in    +49.1         +56.9          +160.7      +16.3 to +44.2       +15.7        +18.9         +59.8      +11.5 to +23.4
+row_read  +69.6         +426.1         +536.9      +24.9 to +35.7       +24.3        +22.6         +63.1      +13.9 to +17.3
+row_out   +103.9        -19.3          +110.7      -10.1 to +20.3       +42.7        +20.4         +62.6      -6.5 to +1.7
+report    +74.5         +42.2          +151.2      -11.7 to +16.5       +43.7        +20.7         +77.3      -12.6 to +0.5
+partial   +86.4         -19.4          +114.1      -18.4 to +20.5       +31.1        +14.6         +57.1      -6.1 to +3.0
+merged    +64.2         -8.6           +154.6      +15.7 to +41.0       +6.3         +23.9         +49.5      +9.6 to +22.9
+sched     +76.5         +72.0          +228.4      +15.1 to +42.0       +11.8        +21.7         +52.2      +9.7 to +19.0
+status    +105.4        +205.7         +323.6      -1.0 to +13.9        +36.6        +29.7         +63.8      -10.0 to -1.6
+cfg       +114.7        +43.2          +190.5      +13.9 to +32.5       +10.2        +29.9         +59.7      +15.0 to +23.4
+rst_n     +125.3        +80.7          +227.9      +20.8 to +22.2       +12.7        +79.2         +111.2     +19.2 to +20.5
 lane_id   +128.0        none           none        none                 +11.3        none          none       none
 scan_en   none          none           none        none                 none         none          none       none
-scan_in   +54.2         -51.1          +52.7       -19.8 to +57.8       +7.5         +25.5         +65.9      +1.5 to +13.8
-scan_out  +67.6         +80.0          +169.6      -25.6 to +14.1       +47.9        +29.0         +85.4      -10.5 to +2.4
+scan_in   +54.2         -37.9          +85.9       +3.8 to +57.6        +7.5         +23.2         +60.7      +3.9 to +12.3
+scan_out  +67.6         +73.9          +160.6      -31.5 to +11.8       +47.9        +17.5         +70.8      -10.2 to +2.2
 ========  ============  =============  ==========  ===================  ===========  ============  =========  ==================
 
 Reference pin of each corner, and its clock arrival late / early in each partition of the flat
@@ -394,11 +390,11 @@ design:
 ======  ====================================================  =============  =============  =============  =============
 Corner  Reference pin                                         u_lane0        u_lane1        u_lane2        u_lane3
 ======  ====================================================  =============  =============  =============  =============
-SS      u_row_decoder.u_locator_t3.power_clean$_DFFE_PP_/CLK  442.1 / 370.2  447.3 / 374.6  445.5 / 373.4  447.5 / 374.8
-FF      merged_data_q[168]$_DFFE_PP_/CLK                      241.4 / 202.4  250.7 / 210.4  243.7 / 204.4  250.8 / 210.5
+SS      u_row_decoder.u_locator_t3.power_clean$_DFFE_PP_/CLK  440.8 / 369.0  440.1 / 367.7  455.7 / 381.0  451.7 / 377.4
+FF      merged_data_q[168]$_DFFE_PP_/CLK                      241.4 / 202.1  246.2 / 206.1  245.1 / 205.2  249.7 / 209.1
 ======  ====================================================  =============  =============  =============  =============
 
-.. end of the tables of the low-power revision with ECO 2 written by scripts/budgets.py
+.. end of the tables of the release 1.4 top written by scripts/budgets.py
 
 Making the tables
 =================
@@ -421,5 +417,5 @@ grade.
 revision's tables to them in the same way. ``make lp-doc-update`` rewrites those tables, between
 the markers that name the revision.
 
-``make eco2-budgets`` runs them on ECO 2's top with the revision's partition, and
-``make eco2-doc-update`` rewrites the ECO's tables.
+``make r14-budgets`` runs them on release 1.4's top with the revision's partition, and
+``make r14-doc-update`` rewrites its tables.

@@ -509,119 +509,114 @@ south channel   y = 51.8       M5 and M7  264            4803         3362    8%
 
 .. end of the tables of the low-power revision written by scripts/bus_plan.py
 
-ECO 2
-=====
+Release 1.4
+===========
 
-ECO 2 (release 1.4) wires the fourth interrupt cause into release 1.3's routed top from its
-spare cells, in metal and vias alone, and keeps the revision's partition. No bus gains or loses
-a station or a repeater, but the change's gates load some released nets and its wires pass
-beside others, so slack moves, and the reset bus, which one of its gates loads, changes its
-layer shares. The tables below come from the ECO'd top's sign-off run and the revision's
-partition run. Against the revision's tables, the reset bus moves one point of its wire from M4
-to M2 and its slack at the slow corner falls from +159 to +150 ps (setup) and from +122 to
-+61 ps (hold), and the row-read bus of u_lane0 gains 1 ps of hold. Every other figure is the
-revision's.
+Release 1.4's top is synthesized and laid out again against the revision's partition, in the
+revision's outline, pins, macro places and grid, with ROW_FAILED and the mends of four faults
+at the top's ports. No bus gains or loses a station; placement, repeaters and routing are new.
+The tables below come from release 1.4's top run and the revision's partition run.
 
-.. tables of the low-power revision with ECO 2 written by scripts/bus_plan.py
+.. tables of the release 1.4 top written by scripts/bus_plan.py
 
-Figures from the routed top, made from release 1.3's by ECO 2 and signed off in run 29.
-Crossings come from routed wires, and slack from a session with both levels flat, the built
-clock tree, parasitics extracted at both levels (4 partitions).
+Figures from the routed top, built and signed off in the release 1.4 run (run 31). Crossings
+come from routed wires, and slack from a session with both levels flat, the built clock tree,
+parasitics extracted at both levels (4 partitions).
 
 Buses, with the worst setup and hold slack at the slow corner over every pin of each bus:
 
-========  =========================================  ================  ====================================================================================  =============================================  ===================  =============  =============
-Bus       Source to sink                             Bits              Stations at the top (um)                                                              Layers                                         Buffers + inverters  Setup          Hold
-========  =========================================  ================  ====================================================================================  =============================================  ===================  =============  =============
-row_in    u_ingress to u_lane0, u_lane2              169               u_ingress at (46.5, 113.0)                                                            M2 5%, M3 24%, M5 49%, M7 16%                  399 + 169            +430 ps        +45 ps
-row_in    u_ingress to u_lane1, u_lane3              169               u_ingress at (61.3, 109.8)                                                            M2 22%, M3 6%, M4 31%, M5 13%, M6 18%, M7 9%   1228 + 169           +157 ps        +37 ps
-row_read  u_egress to u_lane0                        8                 u_egress at (6.7, 148.9)                                                              M2 21%, M3 56%, M5 19%                         6 + 8                +600 ps        +61 ps
-row_read  u_egress to u_lane1                        8                 u_egress at (191.5, 141.6)                                                            M2 7%, M3 32%, M4 31%, M5 24%, M6 6%           8 + 8                +562 ps        +37 ps
-row_read  u_egress to u_lane2                        8                 u_egress at (7.2, 107.5)                                                              M2 17%, M3 41%, M5 37%                         3 + 8                +602 ps        +50 ps
-row_read  u_egress to u_lane3                        8                 u_egress at (192.5, 116.9)                                                            M2 17%, M3 26%, M4 37%, M5 16%                 11 + 8               +543 ps        +54 ps
-row_out   u_lane0 to u_egress                        134               u_egress at (211.5, 116.8)                                                            M2 27%, M3 6%, M4 37%, M6 26%                  925 + 2              +130 ps        +387 ps
-row_out   u_lane1 to u_egress                        134               u_egress at (211.5, 116.8)                                                            M2 8%, M3 20%, M4 15%, M5 56%                  9 + 2                +244 ps        +136 ps
-row_out   u_lane2 to u_egress                        134               u_egress at (211.5, 116.8)                                                            M2 24%, M3 6%, M4 37%, M5 6%, M6 27%           881 + 2              +141 ps        +283 ps
-row_out   u_lane3 to u_egress                        134               u_egress at (211.5, 116.8)                                                            M3 14%, M5 76%                                 18 + 2               +271 ps        +118 ps
-report    u_lane0 to u_row_flags                     40 (11 unloaded)  u_row_flags at (107.6, 147.3)                                                         M2 13%, M3 17%, M4 49%, M5 14%, M6 7%          40 + 0               +382 ps        +169 ps
-report    u_lane1 to u_row_flags                     40 (11 unloaded)  u_row_flags at (114.6, 146.2)                                                         M2 25%, M4 48%, M6 22%                         180 + 1              +192 ps        +337 ps
-report    u_lane2 to u_row_flags                     40 (11 unloaded)  u_row_flags at (107.3, 135.7)                                                         M3 31%, M4 25%, M5 34%, M6 6%                  53 + 0               +347 ps        +188 ps
-report    u_lane3 to u_row_flags                     40 (11 unloaded)  u_row_flags at (113.1, 138.1)                                                         M2 13%, M3 7%, M4 42%, M5 9%, M6 28%           183 + 0              +212 ps        +372 ps
-partial   u_lane0 to u_merge                         195               u_merge at (252.9, 134.2)                                                             M2 17%, M4 46%, M5 6%, M6 26%                  1151 + 7             +243 ps        +242 ps
-partial   u_lane1 to u_merge                         195 (3 unloaded)  u_merge at (258.7, 138.2)                                                             M3 8%, M5 86%                                  2 + 0                +605 ps        +85 ps
-partial   u_lane2 to u_merge                         195 (3 unloaded)  u_merge at (248.7, 112.0)                                                             M2 26%, M3 6%, M4 39%, M5 7%, M6 23%           1226 + 0             +206 ps        +247 ps
-partial   u_lane3 to u_merge                         195 (3 unloaded)  u_merge at (258.6, 113.7)                                                             M3 9%, M5 85%                                  3 + 0                +543 ps        +84 ps
-merged    u_merge to all partitions                  196               u_merge at (291.5, 123.3)                                                             M2 16%, M3 15%, M4 23%, M5 18%, M6 22%, M7 6%  1866 + 196           +148 ps        +39 ps
-sched     u_scheduler to all partitions              9                 u_scheduler at (135.0, 135.4)                                                         M2 8%, M3 10%, M4 39%, M5 18%, M6 17%, M7 8%   87 + 9               +263 ps        +47 ps
-status    u_lane0 to u_ingress, u_scheduler          3                 u_ingress at (131.9, 139.2); u_scheduler at (132.0, 137.6)                            M2 7%, M3 26%, M5 64%                          6 + 0                +625 ps        +146 ps
-status    u_lane1 to u_ingress, u_scheduler          3                 u_ingress at (135.2, 133.5); u_scheduler at (135.9, 138.1)                            M2 26%, M4 56%, M6 8%                          18 + 0               +392 ps        +320 ps
-status    u_lane2 to u_ingress, u_scheduler          3                 u_ingress at (131.6, 131.9); u_scheduler at (133.9, 131.8)                            M3 44%, M5 48%                                 9 + 0                +582 ps        +202 ps
-status    u_lane3 to u_ingress, u_scheduler          3                 u_ingress at (136.8, 130.3); u_scheduler at (137.9, 129.9)                            M2 9%, M3 6%, M4 40%, M5 9%, M6 36%            19 + 0               +329 ps        +326 ps
-cfg       u_ingress to all partitions                19                u_ingress at (53.6, 148.1)                                                            M2 10%, M3 8%, M4 30%, M5 12%, M6 30%, M7 11%  187 + 19             +213 ps        +50 ps
-scan      port to u_lane0                            8                 none at the top                                                                       M4 17%, M5 7%, M6 69%                          43 + 0               +53 ps         +150 ps
-scan      u_lane0 to u_lane1                         8                 none at the top                                                                       M2 24%, M4 57%, M6 15%                         42 + 0               +247 ps        +398 ps
-scan      port to all partitions                     1                 none at the top                                                                       M2 21%, M3 40%, M4 25%, M6 8%                  558 + 0              unconstrained  unconstrained
-scan      u_lane1 to u_lane2                         8                 none at the top                                                                       M2 20%, M4 33%, M5 14%, M6 25%                 58 + 0               +183 ps        +455 ps
-scan      u_lane2 to u_lane3                         8                 none at the top                                                                       M2 35%, M4 35%, M6 22%                         57 + 0               +170 ps        +479 ps
-scan      u_lane3 to u_egress, u_merge, u_row_flags  8                 u_egress at (225.0, 125.4); u_merge at (262.7, 107.6); u_row_flags at (111.2, 141.3)  M2 13%, M3 5%, M4 35%, M5 9%, M6 32%, M7 6%    24 + 0               +410 ps        +161 ps
-reset     u_core_reset to all partitions             1                 u_core_reset at (61.4, 137.8)                                                         M2 12%, M3 12%, M4 33%, M6 32%, M7 6%          48 + 3               +150 ps        +61 ps
-pass      pass_in to pass_out                        264               stage 1 at (181.2, 140.8); stage 2 at (181.7, 113.9)                                  M3 15%, M5 14%, M7 69%                         1550 + 528           +88 ps         +27 ps
-========  =========================================  ================  ====================================================================================  =============================================  ===================  =============  =============
+========  ======================================  ================  ================================================================================  =============================================  ===================  =============  =============
+Bus       Source to sink                          Bits              Stations at the top (um)                                                          Layers                                         Buffers + inverters  Setup          Hold
+========  ======================================  ================  ================================================================================  =============================================  ===================  =============  =============
+row_in    u_ingress to u_lane0, u_lane2           169               u_ingress at (48.1, 113.0)                                                        M2 6%, M3 23%, M5 49%, M7 17%                  380 + 169            +426 ps        +42 ps
+row_in    u_ingress to u_lane1, u_lane3           169               u_ingress at (61.1, 110.0)                                                        M2 21%, M3 5%, M4 30%, M5 13%, M6 22%, M7 9%   1170 + 169           +161 ps        +40 ps
+row_read  u_egress to u_lane0                     8                 u_egress at (6.8, 148.4)                                                          M2 14%, M3 39%, M4 7%, M5 41%                  7 + 8                +595 ps        +50 ps
+row_read  u_egress to u_lane1                     8                 u_egress at (192.1, 138.1)                                                        M2 11%, M3 57%, M5 29%                         9 + 8                +537 ps        +60 ps
+row_read  u_egress to u_lane2                     8                 u_egress at (6.3, 107.1)                                                          M2 16%, M3 57%, M4 7%, M5 19%                  1 + 8                +612 ps        +60 ps
+row_read  u_egress to u_lane3                     8                 u_egress at (192.1, 126.1)                                                        M2 11%, M3 22%, M4 33%, M5 23%, M6 8%          12 + 8               +563 ps        +62 ps
+row_out   u_lane0 to u_egress                     134               u_egress at (208.7, 116.5)                                                        M2 26%, M3 5%, M4 38%, M6 27%                  899 + 2              +111 ps        +390 ps
+row_out   u_lane1 to u_egress                     134               u_egress at (208.7, 116.5)                                                        M2 8%, M3 16%, M4 17%, M5 60%                  7 + 0                +186 ps        +149 ps
+row_out   u_lane2 to u_egress                     134               u_egress at (208.7, 116.5)                                                        M2 20%, M4 42%, M5 5%, M6 28%                  863 + 2              +130 ps        +304 ps
+row_out   u_lane3 to u_egress                     134               u_egress at (208.7, 116.5)                                                        M3 15%, M5 76%                                 15 + 2               +217 ps        +121 ps
+report    u_lane0 to u_row_flags                  40 (11 unloaded)  u_row_flags at (111.9, 147.3)                                                     M2 14%, M3 17%, M4 49%, M5 18%                 36 + 0               +420 ps        +166 ps
+report    u_lane1 to u_row_flags                  40 (11 unloaded)  u_row_flags at (119.5, 145.7)                                                     M2 26%, M4 48%, M6 20%                         164 + 1              +151 ps        +320 ps
+report    u_lane2 to u_row_flags                  40 (11 unloaded)  u_row_flags at (112.4, 136.5)                                                     M3 35%, M4 18%, M5 37%                         52 + 0               +416 ps        +195 ps
+report    u_lane3 to u_row_flags                  40 (11 unloaded)  u_row_flags at (118.0, 138.6)                                                     M2 12%, M3 7%, M4 43%, M5 10%, M6 28%          182 + 0              +170 ps        +382 ps
+partial   u_lane0 to u_merge                      195               u_merge at (254.7, 132.0)                                                         M2 18%, M4 46%, M5 7%, M6 26%                  1100 + 7             +114 ps        +244 ps
+partial   u_lane1 to u_merge                      195 (3 unloaded)  u_merge at (258.5, 136.2)                                                         M3 7%, M5 91%                                  30 + 0               +595 ps        +122 ps
+partial   u_lane2 to u_merge                      195 (3 unloaded)  u_merge at (250.8, 114.1)                                                         M2 22%, M4 42%, M5 6%, M6 27%                  1170 + 0             +240 ps        +275 ps
+partial   u_lane3 to u_merge                      195 (3 unloaded)  u_merge at (259.2, 112.7)                                                         M3 9%, M5 87%                                  14 + 0               +586 ps        +120 ps
+merged    u_merge to all partitions               196               u_merge at (290.5, 123.3)                                                         M2 16%, M3 15%, M4 25%, M5 18%, M6 20%, M7 5%  1830 + 196           +155 ps        +44 ps
+sched     u_scheduler to all partitions           9                 u_scheduler at (136.7, 134.9)                                                     M2 13%, M3 10%, M4 27%, M5 18%, M6 25%, M7 7%  71 + 9               +228 ps        +44 ps
+status    u_lane0 to u_ingress, u_scheduler       3                 u_ingress at (130.9, 143.8); u_scheduler at (165.6, 136.1)                        M2 39%, M3 8%, M4 22%, M5 30%                  7 + 0                +580 ps        +155 ps
+status    u_lane1 to u_ingress, u_scheduler       3                 u_ingress at (132.3, 139.5); u_scheduler at (167.6, 138.5)                        M2 19%, M4 45%, M5 6%, M6 27%                  15 + 0               +388 ps        +212 ps
+status    u_lane2 to u_ingress, u_scheduler       3                 u_ingress at (131.5, 133.5); u_scheduler at (165.7, 131.5)                        M2 31%, M3 28%, M4 13%, M5 28%                 6 + 0                +566 ps        +146 ps
+status    u_lane3 to u_ingress, u_scheduler       3                 u_ingress at (132.9, 133.5); u_scheduler at (167.6, 132.0)                        M2 9%, M3 5%, M4 49%, M5 11%, M6 26%           17 + 0               +324 ps        +248 ps
+cfg       u_ingress to all partitions             19                u_ingress at (59.0, 147.6)                                                        M2 10%, M3 7%, M4 29%, M5 13%, M6 32%, M7 10%  187 + 19             +190 ps        +44 ps
+scan      port to u_lane0                         8                 none at the top                                                                   M4 14%, M6 77%                                 34 + 0               +86 ps         +138 ps
+scan      u_lane0 to u_lane1                      8                 none at the top                                                                   M2 17%, M4 53%, M6 26%                         44 + 0               +234 ps        +369 ps
+scan      port to all partitions                  1                 none at the top                                                                   M2 23%, M3 42%, M4 26%, M6 6%                  573 + 0              unconstrained  unconstrained
+scan      u_lane1 to u_lane2                      8                 none at the top                                                                   M2 22%, M3 7%, M4 34%, M5 13%, M6 22%          56 + 0               +161 ps        +450 ps
+scan      u_lane2 to u_lane3                      8                 none at the top                                                                   M2 28%, M4 40%, M6 25%                         59 + 0               +167 ps        +453 ps
+scan      u_lane3 to u_egress, u_merge, u_status  8                 u_egress at (220.8, 120.8); u_merge at (258.2, 116.4); u_status at (53.2, 143.5)  M2 16%, M4 47%, M5 15%, M6 18%                 30 + 0               +293 ps        +139 ps
+reset     u_core_reset to all partitions          1                 u_core_reset at (69.4, 137.3)                                                     M2 8%, M3 13%, M4 32%, M5 9%, M6 35%           44 + 2               +139 ps        +93 ps
+pass      pass_in to pass_out                     264               stage 1 at (181.3, 140.8); stage 2 at (181.6, 113.5)                              M3 14%, M5 14%, M7 70%                         1473 + 528           +141 ps        +40 ps
+========  ======================================  ================  ================================================================================  =============================================  ===================  =============  =============
 
 Wires of each bus at the cuts:
 
-========  =========================================  ==============  ======  ==============  =============  =============
-Bus       Source to sink                             west loop pins  centre  east loop pins  north channel  south channel
-========  =========================================  ==============  ======  ==============  =============  =============
-row_in    u_ingress to u_lane0, u_lane2              0               0       0               0              0
-row_in    u_ingress to u_lane1, u_lane3              170             161     0               0              0
-row_read  u_egress to u_lane0                        0               0       0               0              0
-row_read  u_egress to u_lane1                        0               1       0               0              0
-row_read  u_egress to u_lane2                        0               0       0               0              0
-row_read  u_egress to u_lane3                        1               1       0               0              0
-row_out   u_lane0 to u_egress                        134             134     0               0              0
-row_out   u_lane1 to u_egress                        0               0       0               0              0
-row_out   u_lane2 to u_egress                        134             132     0               0              0
-row_out   u_lane3 to u_egress                        0               0       0               0              0
-report    u_lane0 to u_row_flags                     0               0       0               0              0
-report    u_lane1 to u_row_flags                     0               29      29              0              0
-report    u_lane2 to u_row_flags                     0               0       0               0              0
-report    u_lane3 to u_row_flags                     0               28      29              0              0
-partial   u_lane0 to u_merge                         194             193     0               0              0
-partial   u_lane1 to u_merge                         0               0       0               0              0
-partial   u_lane2 to u_merge                         191             188     0               0              0
-partial   u_lane3 to u_merge                         0               0       0               0              0
-merged    u_merge to all partitions                  1               183     199             0              0
-sched     u_scheduler to all partitions              0               10      9               0              0
-status    u_lane0 to u_ingress, u_scheduler          0               0       0               0              0
-status    u_lane1 to u_ingress, u_scheduler          0               3       3               0              0
-status    u_lane2 to u_ingress, u_scheduler          0               0       0               0              0
-status    u_lane3 to u_ingress, u_scheduler          0               3       3               0              0
-cfg       u_ingress to all partitions                17              19      19              0              0
-scan      port to u_lane0                            8               0       0               0              0
-scan      u_lane0 to u_lane1                         0               8       8               0              0
-scan      port to all partitions                     7               4       4               0              0
-scan      u_lane1 to u_lane2                         0               8       8               0              0
-scan      u_lane2 to u_lane3                         0               8       8               0              0
-scan      u_lane3 to u_egress, u_merge, u_row_flags  0               1       8               0              0
-reset     u_core_reset to all partitions             5               4       2               0              0
-pass      pass_in to pass_out                        0               15      0               264            264
-other     clock, tie-offs, unit to unit              99              69      342             0              0
-========  =========================================  ==============  ======  ==============  =============  =============
+========  ======================================  ==============  ======  ==============  =============  =============
+Bus       Source to sink                          west loop pins  centre  east loop pins  north channel  south channel
+========  ======================================  ==============  ======  ==============  =============  =============
+row_in    u_ingress to u_lane0, u_lane2           0               0       0               0              0
+row_in    u_ingress to u_lane1, u_lane3           169             170     0               0              0
+row_read  u_egress to u_lane0                     0               0       0               0              0
+row_read  u_egress to u_lane1                     0               0       0               0              0
+row_read  u_egress to u_lane2                     0               0       0               0              0
+row_read  u_egress to u_lane3                     1               1       0               0              0
+row_out   u_lane0 to u_egress                     131             134     0               0              0
+row_out   u_lane1 to u_egress                     0               0       0               0              0
+row_out   u_lane2 to u_egress                     134             132     0               0              0
+row_out   u_lane3 to u_egress                     0               0       0               0              0
+report    u_lane0 to u_row_flags                  0               0       0               0              0
+report    u_lane1 to u_row_flags                  0               29      29              0              0
+report    u_lane2 to u_row_flags                  0               0       0               0              0
+report    u_lane3 to u_row_flags                  0               29      29              0              0
+partial   u_lane0 to u_merge                      195             194     0               0              0
+partial   u_lane1 to u_merge                      0               0       0               0              0
+partial   u_lane2 to u_merge                      192             192     0               0              0
+partial   u_lane3 to u_merge                      0               0       0               0              0
+merged    u_merge to all partitions               0               197     207             0              0
+sched     u_scheduler to all partitions           0               9       9               0              0
+status    u_lane0 to u_ingress, u_scheduler       0               1       0               0              0
+status    u_lane1 to u_ingress, u_scheduler       0               2       3               0              0
+status    u_lane2 to u_ingress, u_scheduler       0               1       0               0              0
+status    u_lane3 to u_ingress, u_scheduler       0               2       3               0              0
+cfg       u_ingress to all partitions             18              19      19              0              0
+scan      port to u_lane0                         7               0       0               0              0
+scan      u_lane0 to u_lane1                      0               8       8               0              0
+scan      port to all partitions                  9               3       5               0              0
+scan      u_lane1 to u_lane2                      0               8       8               0              0
+scan      u_lane2 to u_lane3                      0               8       7               0              0
+scan      u_lane3 to u_egress, u_merge, u_status  1               1       8               0              0
+reset     u_core_reset to all partitions          6               4       1               0              0
+pass      pass_in to pass_out                     0               9       0               264            264
+other     clock, tie-offs, unit to unit           113             71      348             0              0
+========  ======================================  ==============  ======  ==============  =============  =============
 
 Tracks at the cuts, with 70% of the free tracks counted usable:
 
 ==============  =============  =========  =============  ===========  ======  ====  =====================
 Cut             Position (um)  Layers     Wires on them  Free tracks  Usable  Used  Wires on other layers
 ==============  =============  =========  =============  ===========  ======  ====  =====================
-west loop pins  x = 88.6       M4 and M6  652            1785         1249    52%   M2 309
-centre          x = 181.4      M4 and M6  927            1784         1248    74%   M2 275
-east loop pins  x = 274.3      M4 and M6  535            1785         1249    43%   M2 136
+west loop pins  x = 88.6       M4 and M6  686            1785         1249    55%   M2 290
+centre          x = 181.4      M4 and M6  973            1784         1248    78%   M2 251
+east loop pins  x = 274.3      M4 and M6  540            1785         1249    43%   M2 144
 north channel   y = 203.6      M5 and M7  264            4803         3362    8%    none
 south channel   y = 51.8       M5 and M7  264            4803         3362    8%    none
 ==============  =============  =========  =============  ===========  ======  ====  =====================
 
-.. end of the tables of the low-power revision with ECO 2 written by scripts/bus_plan.py
+.. end of the tables of the release 1.4 top written by scripts/bus_plan.py
 
 Making the tables
 =================
@@ -646,9 +641,9 @@ grade's tables, between the markers that name the grade.
 ``make lp-doc-checks`` write and check the revision's tables, between the markers that name the
 revision.
 
-``make eco2-bus-plan`` does the same on ECO 2's top with the revision's partition, and
-``make eco2-doc-update`` and ``make eco2-doc-checks`` write and check the ECO's tables, between
-the markers that name it.
+``make r14-bus-plan`` does the same on release 1.4's top with the revision's partition, and
+``make r14-doc-update`` and ``make r14-doc-checks`` write and check its tables, between the
+markers that name it.
 
 The tables give hold at the slow corner only. Hold at the fast corner is in the flat timing
 report of both levels (``make flat-timing``).

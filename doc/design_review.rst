@@ -12,7 +12,10 @@ release 1.0 as it was handed off, R30 from a review of the change of release 1.1
 from a reading of release 1.1 as it was handed off, S1 to S6 from a review of the plan's
 1.1 GHz grade, R33 from a reading of release 1.2 as it was handed off, P1 to P5 from a
 review of the plan's low-power revision, R34 to R36 from a reading of release 1.3 as it was
-handed off, and E1 to E4 from a review of the plan's ECO 2.
+handed off, E1 to E4 from a review of the plan's ECO 2, and F1 to F5 from a simulation of
+release 1.3 with ECO 2's change against the interface description, the specification and the
+integration notes. ECO 2's metal-only layout gave way to release 1.4's top, laid out again, so
+E3 and E4 concern that layout alone.
 
 The plan was changed as the fix column says, and the specification and the interface
 description carry the result. The last two columns name the test or run that must show each fix
@@ -546,3 +549,57 @@ those of the min-sum slice's RTL.
      - ECO nets are routed on M2 to M7, the release's signal layers.
      - DRC and LVS of the ECO's sign-off run.
      - Fixed. DRC 3 of 3 and LVS 7 of 7 in run 29, router violations 0, no M1 wire.
+   * - F1
+     - rst_n low at a single clk edge during egress: the top leaves reset a cycle before the
+       partitions, which register the reset once more, and takes their outputs of the cancelled
+       frame. A row of the lost frame leaves 4 to 5 cycles later, and every later frame ends one
+       row early.
+     - serious
+     - The core reset lasts two cycles at least, so the partitions are in reset at the top's last
+       reset edge (r14/port_faults.patch, garut_core_reset). Every partition output reaches the
+       top through that window.
+     - Testbench run core_reset,short_reset (one-edge resets at egress rows 10, 77, 144 and 210,
+       in mid-ingest, in the outer decode and idle), ``make r14-bench-negative``.
+     - Fixed in release 1.4. The RTL as delivered fails short_reset (a beat 4 cycles after the
+       reset), and so does the copy without this mend.
+   * - F2
+     - A frame of one beat raises frame_start and frame_dropped in one cycle; the scheduler's slot
+       takes the start, stays in ingest, and s_axis_tready stays low until rst_n. The last beat
+       of a frame after a core reset does the same.
+     - serious
+     - A drop wins over a start in the slot state. No other pair of ingress events meets in one
+       cycle: a start and a frame's end or a pause need two accepted beats or a ready low.
+     - Testbench run framing,one_beat (from idle, after a whole frame, and the last beat left by
+       a 3-edge and a 1-edge core reset), ``make r14-bench-negative``.
+     - Fixed in release 1.4. The RTL as delivered and the copy without this mend take none of the
+       next frame's 320 beats within 1,000 cycles.
+   * - F3
+     - rst_n clears bank_complete, from which the row flags add the frame-failed bit at read time,
+       so the flag words of a failed frame lose bit 21 while their contents stay.
+     - minor
+     - bank_complete keeps its value through a core reset, as the words do.
+     - Testbench run flags,failed_flags (256 words read before and after core resets of 2, 3 and
+       4 edges), ``make r14-bench-negative``.
+     - Fixed in release 1.4. The RTL as delivered reads 00004949 where 00204949 is due.
+   * - F4
+     - The re-decode waits for the ingress to pause, which it did only at a 5-beat group boundary,
+       so an upstream that stops inside a group of the next frame holds the frame before from
+       completing, and an upstream that waits on the engine's output deadlocks.
+     - serious
+     - With a pause requested, s_axis_tready falls after any cycle that takes no beat, at any
+       place in a group, and the pause is granted once ready is low and the first-pass pipelines
+       are empty (interface description, Ingress).
+     - Testbench run backpressure,group_stop (stops after 1, 7, 13, 49 and 96 beats and at a
+       boundary, with a bound on the frame before's completion), ``make r14-bench-negative``.
+     - Fixed in release 1.4. The frame before leaves 1,431 to 1,441 cycles after its last beat at
+       32 lanes against a bound of 1,589; as delivered it never leaves.
+   * - F5
+     - The interface description's SLVERR window for flag reads around a core reset contradicts
+       the design, and twelve rules that a reader needs are missing (counter and STATUS edges,
+       ready-low bounds, flag read time, the flags' validity, unnamed bits, reads during writes,
+       a write cut off by reg_rst_n).
+     - minor
+     - The interface description and the specification state each rule once, as release 1.4
+       behaves.
+     - A probe bench outside the tree on the mended RTL, for each stated figure (run 31).
+     - Fixed. The figures and how each was checked are in run 31's record.

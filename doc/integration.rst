@@ -364,11 +364,13 @@ run. The memories' power is that of their typical Liberty views, which put it on
 and the 58.5 mW that the requirements assume for the memories stays in both figures, so both
 are estimates.
 
-ECO 2 (release 1.4)
-===================
+Release 1.4
+===========
 
-Release 1.4 is release 1.3, the low-power revision, with ECO 2 made in metal and vias alone on
-its routed top. It adds the interrupt cause ROW_FAILED as bit 3 of IRQ_STATUS (RW1C) and of
+Release 1.4 is release 1.3, the low-power revision, with the interrupt cause ROW_FAILED and with
+four faults at the top's ports mended. Its top is synthesized and laid out again against release
+1.3's partition, in release 1.3's outline, pins, pin order, macro places, grid and bump plan, so
+it drops in where release 1.3 stands. ROW_FAILED is bit 3 of IRQ_STATUS (RW1C) and of
 IRQ_ENABLE (RW). The cause is set when egress accepts a beat whose row has the failed bit
 (m_axis_tuser[3]), in the core cycle in which ROWS_FAILED counts that row, and otherwise behaves
 as bits 0 to 2 (interface description, Interrupt causes). A frame whose outer decode succeeds
@@ -377,94 +379,56 @@ a read retry of the page at once instead of polling ROWS_FAILED. In release 1.3 
 registers reads 0. Software written for release 1.3 leaves bit 3 of IRQ_ENABLE at 0 and sees irq
 as before, but it may read bit 3 of IRQ_STATUS set.
 
-=======================================  ===============================  ===============================
-Item                                     Release 1.3                      Release 1.4 (ECO 2)
-=======================================  ===============================  ===============================
-IRQ_STATUS, IRQ_ENABLE                   bits 2:0, bit 3 reads 0          bit 3 ROW_FAILED added
-Cells of the top, fill and taps too      90,725                           the same masters, places and
-                                                                          orientations, none added
-Spare cells of the top in use            0 of 286                         27 of 286, in groups 1, 13, 14
-                                                                          and 15
-Nets of the top                          as released                      27 new (eco2_*), 25 released
-                                                                          nets with changed pins, 695
-                                                                          released nets rerouted beside
-                                                                          them, none removed
-Signal layers                            M2 to M7                         the same, with the new nets on
-                                                                          M2 to M6 and no wire on M1
-Supply grid, M8 and M9, bump plan        release 1.1's                    unchanged
-Ports, pins, pin order, outline          release 1.1's                    unchanged
-Scan chains                              8, spare flops off the chains    unchanged, and the change's
-                                                                          three flops off the chains
-Partition garut_row_lane                 release 1.3's                    unchanged, the same views and
-                                                                          GDS
-Power, top with partitions (estimate)    139.5 mW                         139.5 mW
-=======================================  ===============================  ===============================
+The four faults are in releases 1.0 to 1.3:
 
-The 25 released nets whose pins changed are 18 logic nets, which the change's gates read or
-which gave up one of their loads to the change's outputs (three pins of released cells), the
-three clock leaves that the change's flops left or joined, and the four tie nets of the groups
-it used, which still hold every spare input that the change does not need. No scan pin of a
-released flop changed. The router moved the 695 other nets where the new wires pass, on the same
-signal layers. The counts come from the ECO's stage report and ``make eco2-nets``. The power is
-that of the ECO's sign-off run, with the activity of the testbench's workload run and the
-memories' typical views, as for release 1.3.
+==========================================  ====================================  ====================================
+Case                                        Releases 1.0 to 1.3                   Release 1.4
+==========================================  ====================================  ====================================
+rst_n low at a single clk edge while a      a beat of the lost frame leaves 4 to  the core is in reset for two cycles,
+frame is in egress                          5 cycles later, and every later       and egress stays quiet until the next
+                                            frame ends one row early              frame is complete
+a frame of one beat (tlast on its first     dropped and counted, then             dropped and counted, its buffer freed
+beat), also the last beat of a frame left   s_axis_tready stays low until rst_n   and the next frame taken
+by a core reset
+the flag words of a failed frame after      bit 21 (frame failed) reads 0         bit 21 kept with the words
+rst_n alone
+the upstream stops inside a 5-beat group    the frame before does not complete    the pause falls inside the group, and
+of the next frame while the frame before    until the rest of the group arrives   the frame before completes in its
+is in its check passes                                                            usual time
+==========================================  ====================================  ====================================
 
-The change's three flip-flops are spare scan flops with SI and SE left on their tie nets, so
-they are on no scan chain and are not scanned:
+A reset unit that gives rst_n low at a single edge, and an upstream that waits on the engine's
+output, such as a buffer or arbiter shared among engines, are safe only with release 1.4. The
+interface description gives the core's reset cycles and the cycles in which s_axis_tready is
+low as release 1.4 has them.
 
-==============  ===========================  ================================
-Instance        Holds                        Clock
-==============  ===========================  ================================
-spare_15_flop0  ROW_FAILED cause             clk, the leaf it was placed on
-spare_14_flop0  clear mask of bit 3          reg_clk, the leaf of bits 2 to 0
-spare_1_flop1   IRQ_ENABLE bit 3             reg_clk, the leaf of bits 2 to 0
-==============  ===========================  ================================
+======================================  ===============================  ===============================
+Item                                    Release 1.3                      Release 1.4
+======================================  ===============================  ===============================
+IRQ_STATUS, IRQ_ENABLE                  bits 2:0, bit 3 reads 0          bit 3 ROW_FAILED added
+Core reset after rst_n low at one edge  one cycle                        two cycles
+Outline, pins, pin order, macro places  release 1.1's                    unchanged
+Supply grid, bump plan, layers          release 1.1's                    unchanged
+Cells placed, top                       30,709 and 312 spare cells       30,663 and 312 spare cells
+Spare cells of the top in use           none                             none
+Scan chains                             8, spare flops off the chains    8, spare flops off the chains
+Partition garut_row_lane                release 1.3's                    unchanged, the same views and
+                                                                         GDS
+Power, top with partitions (estimate)   139.5 mW                         139.4 mW
+======================================  ===============================  ===============================
 
-The eight chains are release 1.3's. Test patterns must treat the three flops as unscanned,
-since shifting does not set them, and they take what their logic gives at every edge of the scan
-clock.
+The power comes from release 1.4's sign-off run of the top, with the activity of the
+testbench's workload run and the memories' typical views, as for release 1.3. ``make handoff``
+writes release 1.4's views into build/handoff_r14/, in the same files and formats as release
+1.1's, with a manifest that names release 1.4's top run (garut_ecc-r14) and the revision's
+partition run (garut_row_lane-lp), and a read-back check of its own (``make r14-check-handoff``).
+The partition's files are release 1.3's, and the top's GDS merges the same partition GDS.
 
-``make handoff`` writes release 1.4's views into build/handoff_eco2/, in the same files and
-formats as release 1.1's, with a manifest that names the ECO's sign-off run (garut_ecc-eco2),
-release 1.3's top run as its base (garut_ecc-lp) and the revision's partition run
-(garut_row_lane-lp), and a read-back check of its own (``make eco2-check-handoff``). The
-partition's files are release 1.3's, and the top's GDS merges the same partition GDS.
-
-Spare cells left
-----------------
-
-After ECO 2 the partition keeps all of its spare cells and the top 259 of its 286. Every group
-of both levels also holds a tie cell. The spare-cell document (Spare cells, sections Partition,
-Top and Top after ECO 2) gives every group's centre and the cells left in each group.
-
-===================  ==================================  ==================================
-Cell                 Partition, free in each of 4        Top, free of those placed
-===================  ==================================  ==================================
-NAND2x1_ASAP7_75t_R  60                                  46 of 52
-NOR2x1_ASAP7_75t_R   60                                  45 of 52
-INVx1_ASAP7_75t_R    60                                  47 of 52
-AOI22x1_ASAP7_75t_R  30                                  22 of 26
-XOR2x1_ASAP7_75t_R   30                                  24 of 26
-BUFx4_ASAP7_75t_R    30                                  26 of 26
-SDFHx1_ASAP7_75t_R   60                                  49 of 52
-===================  ==================================  ==================================
-
-The partition's 30 groups stand on a grid of 9 by 4 tiles over its cell area, so no point of it
-is farther than 25 um from a group. The top's 26 groups stand in two rows along the spine, near
-y = 117 and 139 um, from x = 6.7 to 348.0 um. ECO 2 used four of the six groups at the spine's
-west end, beside the register block, and left in them:
-
-=====  ==============  ===================================================
-Group  Centre x, y um  Cells left
-=====  ==============  ===================================================
-1      44.0, 116.7     INVx1, BUFx4, SDFHx1
-13     6.7, 138.7      NOR2x1, INVx1, XOR2x1, BUFx4, two SDFHx1
-14     44.0, 138.6     BUFx4, SDFHx1
-15     70.4, 138.7     two NAND2x1, INVx1, XOR2x1, BUFx4, SDFHx1
-=====  ==============  ===================================================
-
-The complete groups nearest the register block are groups 0 (6.7, 116.7 um) and 2 (70.4,
-116.8 um), and then 3 and 16 at x = 98.2 um.
+Every spare cell of both levels is free in release 1.4. The partition's 30 groups stand on a grid
+of 9 by 4 tiles over its cell area, so no point of it is farther than 25 um from a group, and the
+top's 26 groups stand in two rows along the spine, near y = 117 and 139 um, from x = 6.7 to
+348.0 um. The spare-cell document (Spare cells, sections Partition and Top) gives every group's
+centre and clock leaf.
 
 Software notes
 ==============
@@ -473,7 +437,8 @@ The per-row status leaves with every row on m_axis_tuser, which is the main stat
 row flags in the register space are a second view of the same records.
 
 A frame's flags are valid from its completion, when LAST_FRAME shows its number and the DONE
-cause is set, until the first first-pass report of the frame numbered two higher. At full rate
+cause is set, until the first first-pass report of the next frame to start in its bank, even one
+that is then dropped. At full rate
 that window can be shorter than the 256 register reads of a bank, so software must compare the
 frame number in every flag word with the frame it expects. To read every flag of every frame,
 software sets CTRL.hold and writes FLAG_RELEASE when it has read a bank. A frame that would
