@@ -293,6 +293,7 @@ include scripts/eco2_sources.mk
 # release 1.4: the revision's partition and a top with ROW_FAILED and the mends of the port faults
 include scripts/r14.mk
 include scripts/r14_checks.mk
+include scripts/interface_probe.mk
 # spare cells of release 1.4's layouts
 include scripts/spare_checks.mk
 
