@@ -302,7 +302,8 @@ include scripts/spare_checks.mk
 # them, and release 1.4's top against the revision's partition; then the project's own checks
 # of the five tops, the proofs of the surviving mutants, the hand-off views of the ECO'd top, the
 # grade, the revision and release 1.4, the documents made from their layouts held against them,
-# the bench's negative checks of release 1.4, and the spare cells and memory clocks. A
+# the bench's negative checks of release 1.4, the probe of its interface figures, and the spare
+# cells and memory clocks. A
 # partition's run comes before its top's, since the check of levels reads it.
 # Steps on the same line work in folders of their own and run side by side; the scan flushes
 # and latency runs share the simulator's cell models, so no two of them run at once. The five
@@ -318,7 +319,7 @@ signoff:
 	$(MAKE) -j 3 handoff grade-sim-checks r14-layout-checks
 	$(MAKE) -j 4 eco-doc-checks grade-doc-checks lp-doc-checks lp-sim-checks
 	$(MAKE) -j 2 r14-doc-checks r14-sim-checks
-	$(MAKE) r14-bench-negative
+	$(MAKE) r14-bench-negative interface-probe interface-probe-negative
 	$(MAKE) lp-checks
 
 # release 1.0's partition and top, and ECO 1 on the top

@@ -66,5 +66,5 @@ signoff-r14:
 	$(MAKE) signoff-r14-top TOP_SIGNOFF_JOBS=14
 	$(MAKE) -j 3 r14-layout-checks r14-sim-checks r14-handoff
 	$(MAKE) r14-doc-checks
-	$(MAKE) r14-bench-negative
+	$(MAKE) r14-bench-negative interface-probe interface-probe-negative
 	$(MAKE) spare-doc
