@@ -48,6 +48,9 @@ release_group() {
     -j "$threads" --out build/signoff/ci_lane_function
   step grade_top_function signoff_partial signoff/garut_ecc_g1100.toml --only lock,design,bench \
     -j "$threads" --out build/signoff/ci_grade_top_function
+  step top_synthesis make NUM_CORES="$threads" synth-top
+  step top_early signoff_partial signoff/garut_ecc.toml -j "$threads" --early build/garut_ecc/synth/garut_ecc.v \
+    --out build/signoff/ci_top_early
 }
 
 eco_group() {
@@ -78,9 +81,6 @@ r14_flow_group() {
   # the revision's partition, placed in the release's outline with its spare cells and gated memory
   # clocks, with the same checks
   step lp_lane_flow make NUM_CORES="$threads" lp-place-lane
-  step top_synthesis make NUM_CORES="$threads" synth-top
-  step top_early signoff_partial signoff/garut_ecc.toml -j "$threads" --early build/garut_ecc/synth/garut_ecc.v \
-    --out build/signoff/ci_top_early
 }
 
 step model python3 -m pytest -q tests/model
