@@ -84,6 +84,23 @@ garut_ecc-lp,setup_slack_ns,0.074818
 garut_ecc-lp,synth_cells,13969
 garut_ecc-lp,timed_endpoints,24192
 garut_ecc-lp,wire_length_um,505876
+garut_ecc-r14,bench_frame_cycles,977
+garut_ecc-r14,bench_lanes,32
+garut_ecc-r14,bench_pass_cycles,2
+garut_ecc-r14,bench_redecoded_rows,32
+garut_ecc-r14,cell_area_um2,4096.08
+garut_ecc-r14,core_area_um2,17336.2
+garut_ecc-r14,die_area_um2,92686.8
+garut_ecc-r14,excepted_endpoints,0
+garut_ecc-r14,exceptions,2
+garut_ecc-r14,frame_cycles_at_32_lanes,977
+garut_ecc-r14,hold_slack_ns,0.007713
+garut_ecc-r14,period_ns,1
+garut_ecc-r14,power_mw,139.368
+garut_ecc-r14,setup_slack_ns,0.073343
+garut_ecc-r14,synth_cells,14004
+garut_ecc-r14,timed_endpoints,24208
+garut_ecc-r14,wire_length_um,499509
 garut_row_lane,bench_frame_cycles,977
 garut_row_lane,bench_lanes,32
 garut_row_lane,bench_pass_cycles,2
