@@ -491,16 +491,18 @@ those of the min-sum slice's RTL.
      - CI's groups share the cores that ``nproc`` gives, and its steps are grouped and ordered by
        their measured times (runs/30_ci_time.rst).
      - A dry run of ``.ci/run`` from a clean clone with an empty HOME, ECO 2's configuration in
-       (run 30).
+       (run 30), and release 1.4's in its place (run 31's record).
      - Fixed. 21 of 21 steps pass in 1,059 s on 05cfbea and 993 s on 6d14d68 with the machine
-       otherwise idle; 1,537 s with a sign-off run beside it.
+       otherwise idle; 1,537 s with a sign-off run beside it. With release 1.4's configuration,
+       21 of 21 in 1,200 s on 7a808c3, with a release attempt beside it for its first minutes.
    * - R35
      - Release 1.3's run started from a clone without the project's lock beside it, so six of its
        seven configurations compared the lock only after the run.
      - minor
      - Release 1.4's run starts from a clone with the lock beside it.
      - The release 1.4 run, every configuration's lock check inside it.
-     - Open: the release 1.4 run has not been made.
+     - Fixed. Run 31 started from a clone with the lock beside it; garut_row_lane-lp and
+       garut_ecc-r14 each compared it, 2 of 2.
    * - R36
      - The revision's picture does not show its spare cells.
      - minor

@@ -332,6 +332,18 @@ figures there are not final. Overflow and DRC are empty until a run routes.
      -
      -
      -
+   * - 31
+     - 28044cd
+     - garut_ecc-r14, garut_row_lane-lp
+     - release 1.4: ROW_FAILED and the mends of four port faults, the top laid out again against
+       release 1.3's partition; from a clean clone with the lock beside it, SIGNOFF PASS with
+       --release for both and every own check of release 1.4 passes
+     - +73.3, flat +48.2
+     - 0
+     - +7.7, flat +1.2 (shift)
+     - none
+     - 0
+     - 139.37 mW, IR 2.16%
 
 Records: 01_rtl_bench.rst, 02_mutants_front_end.rst, 03_mutants.rst, 04_lane_place.rst,
 05_top_place.rst, 06_lanes.rst, 07_lane_route.rst, 08_lane_signoff.rst, garut_ecc_signoff.rst
@@ -341,4 +353,6 @@ Records: 01_rtl_bench.rst, 02_mutants_front_end.rst, 03_mutants.rst, 04_lane_pla
 16_release_1_1_verdicts.txt, 17_grade.rst (runs 17 to 21), 22_release_1_2.rst with
 22_release_1_2_verdicts.txt, 23_low_power.rst (runs 23 to 25), 26_release_1_3.rst with
 26_release_1_3_verdicts.txt, 28_release_1_3.rst (runs 27 and 28) with
-28_release_1_3_verdicts.txt, 29_eco2.rst with 29_eco2_verdicts.txt, and 30_ci_time.rst. Where two levels share a row, the partition's figure comes first.
+28_release_1_3_verdicts.txt, 29_eco2.rst with 29_eco2_verdicts.txt, 30_ci_time.rst, and
+31_release_1_4.rst with 31_release_1_4_verdicts.txt. Where two levels share a row, the
+partition's figure comes first.

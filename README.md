@@ -9,9 +9,9 @@ ASAP7 as a top level (garut_ecc) with four copies of a hardened row-lane partiti
 (garut_row_lane) around a spine of top logic and SRAMs, and sustains one frame per 1,024 core
 cycles. Release 1.1 runs at 1.0 GHz, and release 1.2 is a grade of the same block at 1.1 GHz
 that drops in where release 1.1 stands. Release 1.3 is a low-power revision at 1.0 GHz with
-spare cells that drops in there too. ECO 2, to become release 1.4, adds a fourth interrupt cause
-to release 1.3's routed top in metal alone, from its spare cells; it is signed off in a run of
-its own, and its release run has not been made.
+spare cells that drops in there too. Release 1.4 adds a fourth interrupt cause, ROW_FAILED, to
+release 1.3 and mends four faults at the top's ports that releases 1.0 to 1.3 have; its top is
+laid out again against release 1.3's partition and drops in where release 1.3 stands.
 
 ![routed top level](doc/images/garut_ecc.png)
 
@@ -24,29 +24,56 @@ stations in the spine and on to the south edge. doc/images/garut_ecc_eco1.png ma
 ECO of release 1.1 put its cells, and doc/images/garut_ecc_g1100.png shows the 1.1 GHz grade's
 top, with FRAME_FLIPS's registers in the strip east of the check-state memories and the
 pass-through's output drivers spread over the middle of the spine. doc/images/garut_ecc_lp.png
-shows the low-power revision's top with its spare cells, and doc/images/garut_ecc_eco2.png the
-spares that ECO 2 put to use and its wires.
+shows the low-power revision's top with its spare cells, doc/images/garut_ecc_r14.png release
+1.4's top with the spare cells of both levels, and doc/images/garut_ecc_eco2.png the spares that
+ECO 2, a metal-only form of ROW_FAILED that was not released, put to use and its wires.
 
 ## Releases
 
 Releases are named by their commit; tags are not kept.
 
-Release 1.4 is not yet released. It is to be ECO 2 on release 1.3's routed top: the interrupt
-cause ROW_FAILED, bit 3 of IRQ_STATUS and IRQ_ENABLE, set in the core cycle in which ROWS_FAILED
-counts a failed row, so that firmware can start a read retry at once (interface description,
-Interrupt causes). The RTL and bench changes stand in eco/ as patches applied after release
-1.3's (eco/row_failed.patch, eco/row_failed_bench.patch). The change's 24 gates and 3 flops,
-written in the polarities of the release's netlist (eco/row_failed_gates.txt), stand on 27
-spare cells of four groups at most 41.7 um from the logic they join, taken off their tie nets
-and wired on M2 to M7 by a scripted stage on the release's routed database (`make eco2`), with
-no cell added, removed, moved or resized and the power grid unchanged. The two register-domain
-flops had their clock pins moved by metal to the leaf of reg_clk that clocks bits 2:0, and the
-three stay off the scan chains. Configuration garut_ecc-eco2 keeps release 1.3's ports, pins,
-pin order, outline and base layers in its [frozen] table and gave SIGNOFF PASS (30 checks) in
-ECO 2's own run, with every own check of the top passing (run 29, runs/29_eco2.rst, on the tree
-of commit 51c9718). `make eco2-bench-negative` fails the patched bench on release 1.3's RTL and
-on 14 wrong copies of the change. The release run of all eight configurations from a clean
-clone with the lock beside it has not been made.
+Release 1.4 is commit 28044cd. It is release 1.3 with the interrupt cause ROW_FAILED, bit 3
+of IRQ_STATUS and IRQ_ENABLE, set in the core cycle in which ROWS_FAILED counts a failed row, so
+that firmware can start a read retry at once (interface description, Interrupt causes), and with
+four faults at the top's ports mended (integration notes, Release 1.4):
+
+- rst_n low at a single clk edge let the partitions' outputs of the lost frame into the top, so
+  a row of that frame left egress and every later frame ended one row early. The core reset now
+  lasts two cycles at least.
+- A frame of one beat stopped ingest until rst_n. A drop now wins over a start in the
+  scheduler's slot state.
+- rst_n cleared the frame-failed bit of the flag words of a complete frame. It is kept.
+- An upstream that stopped inside a 5-beat group of the next frame held the frame before from
+  completing. With a pause requested, s_axis_tready now falls after any cycle that takes no beat.
+
+Releases 1.0 to 1.3 have all four faults, and ECO 2's layout (below) has them too. The RTL and
+bench changes stand as patches applied after release 1.3's, so rtl/, tb/ and eco/'s earlier
+patches stay as they are: eco/row_failed.patch and r14/port_faults.patch for the RTL,
+eco/row_failed_bench.patch and r14/port_faults_bench.patch for the bench. Each fault's test runs
+after a neighbouring run (core_reset,short_reset, framing,one_beat, flags,failed_flags,
+backpressure,group_stop), since sign-off takes at most 12 runs, and `make r14-bench-negative`
+shows the four tests failing on the RTL as delivered and each one on the copy without its own
+mend (tests/port_faults). The mends change logic deep in the ingress, the scheduler, the row
+flags and the core reset, so release 1.4's top is synthesized and laid out again in release
+1.3's flow, outline, pins, pin order, macro places, grid and bump plan, against release 1.3's
+partition, which is unchanged (`make r14-top`, build/r14). Configuration garut_ecc-r14 keeps
+release 1.3's ports, pins, pin order and outline in its [frozen] table and the revision's power
+goal of 151.2 mW. From a clean clone with the project's lock beside it and an empty build
+folder, `make signoff-r14` with `signoff run --release` built release 1.0's partition,
+the revision's partition and top and release 1.4's top, gave SIGNOFF PASS for
+garut_row_lane-lp and garut_ecc-r14, and every own check of release 1.4 passed, in 41 minutes
+(run 31, runs/31_release_1_4.rst). `make interface-probe` holds the interface description's
+figures to release 1.4's RTL, and fails three of them on the RTL as delivered. The
+configurations of releases 1.0 to 1.3 are unchanged and `make signoff` still builds them with
+release 1.4; they were not signed off again with it.
+
+ECO 2, ROW_FAILED made in metal and vias alone from release 1.3's spare cells (run 29,
+runs/29_eco2.rst), was not released: release 1.4's top replaces it. Its stage, checks and
+hand-off (scripts/eco2.mk, eco2_checks.mk, eco2_handoff.mk, flow/scripts/eco2_*.py and .tcl,
+eco/row_failed_gates.txt) stay in the tree outside the build and CI, and run at commit e41e65e
+(`make eco2`, `make signoff-eco2`). On this session's machine `make eco2` at that commit mapped
+the same 27 spares as run 29 but its router left 158 violations, where run 29's left none; that
+was not pursued.
 
 Release 1.3 is commit 7e99d99, the low-power revision. It is release 1.1's
 function and bench at 1.0 GHz with every memory clock pin behind a clock gate of its own, enabled by its port's
@@ -103,36 +130,36 @@ Release 1.0 is commit 94a6615: both levels signed off (runs/14_release.rst).
 
 ## Targets
 
-| Target | Release 1.1 (1.0 GHz) | Release 1.2, 1.1 GHz grade | Release 1.3, low-power revision (1.0 GHz) | ECO 2 on release 1.3 (run 29) | Run |
+| Target | Release 1.1 (1.0 GHz) | Release 1.2, 1.1 GHz grade | Release 1.3, low-power revision (1.0 GHz) | Release 1.4 (run 31) | Run |
 |---|---|---|---| --- |---|
-| Core clock at SS, 0.63 V, 100 C, setup | 1.0 ns: partition +66.5 ps, top +81.6 ps (release 1.0's top +83.1 ps); flat across both levels +45.6 ps | 909 ps: partition +19.7 ps, top +19.5 ps; flat +2.5 ps | 1.0 ns: partition +48.6 ps, top +74.8 ps; flat +44.5 ps | 1.0 ns: partition release 1.3's, top +75.2 ps; flat +44.5 ps; through the change +370.9 ps | sign-off runs; make eco-layout-checks, grade-layout-checks |
-| Hold at every corner, at least 0 | partition +9.8 ps, top +10.5 ps; flat +10.5 ps | partition +12.3 ps, top +9.4 ps; flat +9.4 ps | partition +11.2 ps, top +10.0 ps; flat +10.0 ps | top +10.0 ps; flat +10.0 ps; through the change +29.7 ps at FF | sign-off runs; flat timing |
+| Core clock at SS, 0.63 V, 100 C, setup | 1.0 ns: partition +66.5 ps, top +81.6 ps (release 1.0's top +83.1 ps); flat across both levels +45.6 ps | 909 ps: partition +19.7 ps, top +19.5 ps; flat +2.5 ps | 1.0 ns: partition +48.6 ps, top +74.8 ps; flat +44.5 ps | 1.0 ns: partition release 1.3's, top +73.3 ps; flat +48.2 ps | sign-off runs; make eco-layout-checks, grade-layout-checks |
+| Hold at every corner, at least 0 | partition +9.8 ps, top +10.5 ps; flat +10.5 ps | partition +12.3 ps, top +9.4 ps; flat +9.4 ps | partition +11.2 ps, top +10.0 ps; flat +10.0 ps | top +7.7 ps; flat +7.7 ps in functional mode, +1.2 ps in shift mode (s_axil_rresp[0]) | sign-off runs; flat timing |
 | reg_clk, every other clk edge | 2,000 ps | 1,818 ps, high for 454.5 ps; flat setup +158.7 ps, hold +11.7 ps | 2,000 ps | 2,000 ps | flat timing |
-| Frame period at 32 lanes, one row in eight decoded again, at most 1,024 cycles | 977 cycles, 32 rows a frame decoded again | 977 cycles, the same bench | 977 cycles, the same bench | 977 cycles, the bench with ECO 2's cases | bench run workload, FIGURE frame_cycles and redecoded_rows |
+| Frame period at 32 lanes, one row in eight decoded again, at most 1,024 cycles | 977 cycles, 32 rows a frame decoded again | 977 cycles, the same bench | 977 cycles, the same bench | 977 cycles, the bench with release 1.4's tests | bench run workload, FIGURE frame_cycles and redecoded_rows |
 | Pass-through latency, exactly 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | final netlists, make eco-sim-checks, grade-sim-checks |
 | Outer loop, at most 6 cycles | 6 cycles in all four partitions | 6 cycles in all four partitions | 6 cycles in all four partitions | 6 cycles in all four partitions | final netlists |
-| Static IR drop, partition / top, at most 0.5% / 2.5% | 0.40% / 2.20% | 0.44% / 1.98% | 0.26% / 2.14% | 0.26% / 2.14% | sign-off runs |
-| Power, top with partitions | 232.6 mW (estimate) | 250.0 mW (estimate) | 139.5 mW, partition 29.4 mW (estimates; goals 151.2 and 31.0 mW) | 139.5 mW (estimate; goal 151.2 mW) | top sign-off run, workload activity |
+| Static IR drop, partition / top, at most 0.5% / 2.5% | 0.40% / 2.20% | 0.44% / 1.98% | 0.26% / 2.14% | 0.26% / 2.16% | sign-off runs |
+| Power, top with partitions | 232.6 mW (estimate) | 250.0 mW (estimate) | 139.5 mW, partition 29.4 mW (estimates; goals 151.2 and 31.0 mW) | 139.4 mW (estimate; goal 151.2 mW) | top sign-off run, workload activity |
 | Partition cells (planned 26,000; 52,000 in the limits) | 27,199 after synthesis, 34,145 placed | 27,206 after synthesis, 33,777 placed | 27,244 after synthesis, 34,639 placed and 360 spare cells | release 1.3's partition | partition sign-off run |
-| Top cells (planned 16,000; 32,000 in the limits) | 13,997 after synthesis, 30,715 placed (210 added by the ECO) | 13,971 after synthesis, 30,692 placed | 13,969 after synthesis, 30,709 placed and 312 spare cells | release 1.3's 30,709 placed, none added; 27 of the 312 spare cells in use | top sign-off run |
-| Outline, partition / top, 17,770 / 92,700 um2 | 17,762 / 92,687 um2 (174.96 x 101.52, 362.88 x 255.42 um) | the same; ports, pins, pin order and outline of release 1.1 kept | the same; ports, pins, pin order and outline of release 1.1 kept | the same; ports, pins, pin order, outline and base layers of release 1.3 kept | sign-off goals and frozen |
+| Top cells (planned 16,000; 32,000 in the limits) | 13,997 after synthesis, 30,715 placed (210 added by the ECO) | 13,971 after synthesis, 30,692 placed | 13,969 after synthesis, 30,709 placed and 312 spare cells | 14,004 after synthesis, 30,663 placed and 312 spare cells | top sign-off run |
+| Outline, partition / top, 17,770 / 92,700 um2 | 17,762 / 92,687 um2 (174.96 x 101.52, 362.88 x 255.42 um) | the same; ports, pins, pin order and outline of release 1.1 kept | the same; ports, pins, pin order and outline of release 1.1 kept | the same; ports, pins, pin order and outline of release 1.3 kept | sign-off goals and frozen |
 | Partition utilization at RTL freeze, 52% | 51.9% of the synthesized cells | release 1.1's outline | release 1.1's outline | release 1.1's outline | make targets |
 | Channel between partitions, at most 12 um | 10.75 um | 10.75 um | 10.75 um | 10.75 um | make targets |
-| SLVT share, at most 32% | partition 1.2%, top 7.9% | partition 2.2%, top 9.7% | partition 1.3%, top 7.9% | partition 1.3%, top 7.9% | make targets |
-| Port-register skew across both levels, sign-off's bar (5% of the period) | 31.6 ps against 50 ps; top and partitions 9.2 ps apart | 31.0 ps against 45.45 ps; top 10.0 ps before the partitions | 29.5 ps against 50 ps; top 19.4 ps before the partitions | 29.6 ps against 50 ps | make targets |
+| SLVT share, at most 32% | partition 1.2%, top 7.9% | partition 2.2%, top 9.7% | partition 1.3%, top 7.9% | partition 1.3%, top 7.4% | make targets |
+| Port-register skew across both levels, sign-off's bar (5% of the period) | 31.6 ps against 50 ps; top and partitions 9.2 ps apart | 31.0 ps against 45.45 ps; top 10.0 ps before the partitions | 29.5 ps against 50 ps; top 19.4 ps before the partitions | 30.9 ps against 50 ps; top 17.0 ps before the partitions | make targets |
 | Router violations, DRC | 0 and 0 at both levels | 0 and 0 at both levels | 0 and 0 at both levels | 0 and 0 | sign-off runs |
-| Coverage, lines and branches, 90% | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% | sign-off runs |
-| Mutants caught, all / control, 85% / 70% | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 (the same survivors as release 1.1) | partition 29 of 30 / 18 of 20, top 28 of 30 / 18 of 20 (survivors 17 and 26 are new, see Status) | top 28 of 30 / 18 of 20 (survivors 17, 26, 99 and 110, all in release 1.3's logic and settled by earlier proofs) | sign-off runs |
-| ECO: released cells moved, removed; cells added, at most 400 | 0, 0; 210 (none resized), 373 nets rerouted | | ECO sign-off, frozen and goals | 0, 0; 0 (none resized, goal 0), 744 nets rerouted of which 695 neighbours | | 
-| Spare cells, about 1% of each level, no point of a partition's cell area farther than 25 um from a group | none | none | partition 30 groups, 360 cells, farthest point 16.8 um; top 26 groups, 312 cells along the spine | 27 used in groups 1, 13, 14 and 15, 259 free (make check-spares-eco2) | make lp-checks (spare-cell check) |
+| Coverage, lines and branches, 90% | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 100% at both levels | 100% and 99.8% (one else branch of the scheduler not reached) | sign-off runs |
+| Mutants caught, all / control, 85% / 70% | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 | top 29 of 30 / 18 of 20, partition 29 of 30 / 18 of 20 (the same survivors as release 1.1) | partition 29 of 30 / 18 of 20, top 28 of 30 / 18 of 20 (survivors 17 and 26 are new, see Status) | top 28 of 30 / 18 of 20 (survivors 17, 26, 99 and 110, as in release 1.3 with ROW_FAILED) | sign-off runs |
+| ECO: released cells moved, removed; cells added, at most 400 | 0, 0; 210 (none resized), 373 nets rerouted | | | none: the top is laid out again | ECO sign-off, frozen and goals |
+| Spare cells, about 1% of each level, no point of a partition's cell area farther than 25 um from a group | none | none | partition 30 groups, 360 cells, farthest point 16.8 um; top 26 groups, 312 cells along the spine | partition release 1.3's; top 26 groups, 312 cells, all free | make lp-checks (spare-cell check) |
 
 The figures of releases 1.1 and 1.2 come from the release 1.2 run (runs/22_release_1_2.rst) on
 commit 7804f91; the release 1.3 run on 7e99d99 (run 28) rebuilt their layouts byte for byte and
 gave the same figures. Release 1.3's come from run 28 on commit 7e99d99
 (runs/28_release_1_3.rst), whose layouts are those of run 25 on 1873a56 byte for byte
-(runs/23_low_power.rst). ECO 2's come from its own sign-off run and own checks (run 29,
-runs/29_eco2.rst), on the tree of commit 51c9718. Figures that rest on the memories'
-typical-only views (paths through the macros, power, IR drop) are estimates.
+(runs/23_low_power.rst). Release 1.4's come from the release 1.4 run on commit 28044cd (run
+31, runs/31_release_1_4.rst), whose partition is release 1.3's byte for byte. Figures that rest
+on the memories' typical-only views (paths through the macros, power, IR drop) are estimates.
 
 ## Status
 
@@ -157,18 +184,16 @@ clocked in shift, latencies, spare cells, memory clock report, mutant proofs), a
 hand-offs were read back 8 of 8. Six of the seven compared the lock in runs of their own after the release run, as said under
 Releases.
 
-Open: release 1.4 (ECO 2). Done and run: the change's RTL and bench patches, the bench's cases at
-exact core edges and its negative target (release 1.3's RTL and 14 wrong copies each fail), the
-ECO stage on release 1.3's routed top, ECO 2's sign-off run (SIGNOFF PASS, 30 checks, with its
-[frozen] check holding release 1.3's base layers, pins and outline and goals of 0 on cells added,
-removed, moved and resized), its own checks (flat timing, targets, bus plan, budgets, pin order,
-four-state runs, scan flush with the chains unchanged and the three new flops unscanned,
-latencies), the spare-cell check with used and free spares per group, the hand-off target with
-its integration notes, both pictures, and the review entries R34 to R36 and E1 to E4. Not yet
-made: the release run of all eight configurations with `--release` from a clean clone with the
-lock beside it, and so the README's release line of 1.4 with its commit and that run's figures.
-ECO 2's hand-off was built and read back 8 of 8 against release 1.3's top run on this machine,
-outside a release run. The known weaknesses are listed below.
+Closed as well: release 1.4. From a clean clone of 28044cd with the lock beside it (run 31,
+runs/31_release_1_4.rst), garut_row_lane-lp and garut_ecc-r14 gave SIGNOFF PASS with
+`--release`, each comparing the lock, and every own check of release 1.4 passed: flat timing,
+targets, bus plan, budgets, pin order, four-state runs of all twelve bench runs, scan flush with
+the spares off the chains and every memory clock pin clocked in shift, latencies, the bench's
+negative check of the four faults (9 caught, 0 missed), the spare cells and the hand-off read
+back 8 of 8. The review entries R34 to R36, E1 to E4 and F1 to F5 are closed; E3 and E4 concern
+ECO 2's layout, which was not released. The interface description states what release 1.4 does
+at its ports, each figure measured on the mended RTL (`make interface-probe`). The known
+weaknesses are listed below.
 
 The revision met both power goals with the plan's first two means: memory clock gating took
 the partition from 47.7 to 30.3 mW, and register clock gates on the min-sum pipeline and the
@@ -190,21 +215,28 @@ stands in eco/. At freeze the partition's outline is 174.96 x 101.52 um (17,762 
 
 Open and known weaknesses, none of which sign-off fails:
 
-- ECO 2's detailed routing moved 695 released nets beside the change, most by a via or a jog;
-  sign-off times them all. A route that holds every other wire as special wiring left 29
-  markers on the change's nets and was not used (run 29's record).
-- ECO 2's change is made of x1 spares up to 41.7 um from the logic they join. At SS the new nets
-  reach 145.0 ps of slew (causes[3]'s QN, four loads in two groups) and cause_clear's QN
-  157.9 ps; setup through the change is +370.9 ps and hold +29.7 ps at FF. The core reset
-  register's QN drives one more gate, which takes 9.9 ps of setup from rst_n's budget on the
-  top's side (+72.9 ps).
-- ECO 2's mutant check passes with sign-off's seed (28 of 30, 18 of 20); a run with --seed 2
-  caught 22 of 30, every survivor in logic that release 1.3's bench already covered and ECO 2
-  does not change (merge, FRAME_FLIPS, row flags, row buffer, ingress, counters, min-sum).
-- The integration notes' counts of ECO 2's nets and spares are typed from the check's output and
-  `make eco2-nets`; doc/spare_cells.rst is held to the layout, those counts are not.
-- The spare-cell check takes a used flop's clock as good when one driver that is not a port
-  drives it; it does not trace the clock tree, which sign-off's clocks check does.
+- Release 1.4's hold is thinner than release 1.3's +10.0 ps: +7.7 ps at FF in the top's sign-off
+  and in flat timing in functional mode, and +1.2 ps flat at FF in shift mode, at s_axil_rresp[0],
+  an output that the shift constraints time against a partition register's clock; the flow
+  repairs hold on the functional constraints only.
+- On release 1.4's top side of the partition budgets, row_out reads -19.3 ps, partial -19.4 ps,
+  merged -8.6 ps and scan_in -37.9 ps at SS (flat +110.7, +114.1, +154.6 and +85.9 ps); release
+  1.3 had only merged and scan_in below zero.
+- bank_complete of the row flags has no reset in release 1.4, so until a bank's first frame
+  completes after power-up, bit 21 of its flag words is unknown in four-state simulation. Those
+  words carry no defined result then. After a core reset frame numbers restart at 0, so a new
+  frame whose low 8 bits equal those of the failed frame before it in the same bank shows bit 21
+  set until it completes, while its words are not yet valid.
+- The bound of 30 + 512 / LANES cycles on ready after a frame's last beat rests on the decode's
+  writes coming in single runs of 512 / LANES cycles with at least 8 free cycles between them,
+  which was measured at 16, 32 and 64 lanes (150 frames each), not proved for every schedule.
+  The interface description's rules on FLAG_RELEASE's timing, the flags' validity and the stage
+  symbol of bits 7:0 were checked by reading the RTL only.
+- With a re-decode pause requested, an upstream that leaves one cycle without a beat inside a
+  group now sees ready low until the re-decode ends; the workload's frame period stays 977
+  cycles, but a bursty upstream loses that cycle's place in the group.
+- The four fault tests run behind their neighbours in combined runs, since sign-off takes at
+  most 12 runs; a fault in the first test of a run hides the second until it is mended.
 
 - The revision's register clock gates change what the gated banks hold between valid words, so
   the patched RTL is not equal to release 1.1's register for register. The memory clock gates
@@ -286,18 +318,18 @@ Open and known weaknesses, none of which sign-off fails:
 
 `make signoff` runs `make handoff`, which writes build/handoff/ from the ECO'd top and the
 release's partition, build/handoff_g1100/ from the grade's two levels, build/handoff_lp/ from
-the low-power revision's and build/handoff_eco2/ from ECO 2's top with the revision's partition:
+the low-power revision's and build/handoff_r14/ from release 1.4's top with the revision's partition:
 for each, the top's
 GDS with the partitions merged in, LEF, Liberty at the slow, typical and fast corners, netlists,
 SPEF and SDC of both levels (the grade's at 909 ps), and MANIFEST.json with every file's size
 and checksum, the commit, the sign-off runs and the top's origin. It then reads each set back
 (`make check-handoff`, `make grade-check-handoff`, `make lp-check-handoff`, `make
-eco2-check-handoff`). The integration notes describe the views, the outline and pins, power,
+r14-check-handoff`). The integration notes describe the views, the outline and pins, power,
 clocks, resets, scan, the pass-through and the budgets, and what differs between release 1.1,
-the grade, the revision and ECO 2;
+the grade, the revision and release 1.4;
 doc/pin_order.rst, doc/budgets.rst and doc/bus_plan.rst are generated from the ECO'd layout,
-the grade's, the revision's and ECO 2's, and checked against all four, and doc/spare_cells.rst
-gives the revision's spare cells by level, kind and place, and which ECO 2 used.
+the grade's, the revision's and release 1.4's, and checked against all four, and
+doc/spare_cells.rst gives the spare cells of release 1.4's two levels by kind and place.
 
 ## Use
 
@@ -312,16 +344,17 @@ The test command, which CI runs:
 
 It runs the model's tests, checks that the cases regenerate, and runs `signoff --only
 lock,design,bench,coverage,mutants` for release 1.0's two levels and for every level whose RTL
-differs from theirs: the ECO's top, both levels of the low-power revision and ECO 2's top, on
-the copies that `make eco-sources`, `lp-sources` and `eco2-sources` patch. Both configurations
+differs from theirs: the ECO's top, both levels of the low-power revision and release 1.4's top,
+on the copies that `make eco-sources`, `lp-sources` and `r14-sources` patch. Both configurations
 of the grade run `signoff --only lock,design,bench`, since the grade has release 1.0's partition
 RTL and the ECO's top RTL. CI places the partition and the revision's partition with their flow
 and floorplan checks, proves the placed partition equal to its RTL, runs `signoff --early` at
 both levels, the bench at 16, 32 and 64 lanes with the workload's frame period at each, and the
 unit benches (`make unit-benches`), and ends with a count of passed and failed steps. The steps
 run in four groups side by side, each on a quarter of the cores that `nproc` gives (CI_THREADS
-sets the share instead). From a clean clone with an empty HOME on 15 otherwise idle cores it took
-993 s on commit 6d14d68 (run 30, runs/30_ci_time.rst); its 12,000 s of CPU need longer on a busier runner.
+sets the share instead). From a clean clone with an empty HOME on 15 cores it took 1,200 s on
+commit 7a808c3, where release 1.4's mutants (956 s) led the longest group, with the first minutes
+of a release run beside it (run 31's record); its CPU time needs longer on a busier runner.
 
 CI stops at global placement of the partitions and at synthesis of the top. The rest needs a
 routed database or hours of sign-off, so `make signoff` does it from a clean checkout: the clock
@@ -341,19 +374,19 @@ top against those views and the partition's GDS, and applies the ECO to the top'
 database (`make eco`: the patched RTL synthesized, the new cells placed and routed, the GDS
 merged). Beside these it builds the grade's partition and top at 909 ps in build/g1100 (`make
 grade-lane`, `grade-views`, `grade-top`) and the low-power revision's in build/lp (`make
-lp-lane`, `lp-views`, `lp-top`) with ECO 2 on the revision's routed top in build/eco2 (`make
-eco2`: the patched RTL synthesized, the spares rewired and routed, the GDS merged), and runs the
+lp-lane`, `lp-views`, `lp-top`) with release 1.4's top in build/r14 (`make r14-top`), and runs the
 three partitions' sign-off. It then runs the sign-off of the release's top, of the ECO, of the
-grade's top, of the revision's top and of ECO 2 one after another, 14 checks at a time, the
-project's own checks of the five tops (ECO 2's in `make eco2-layout-checks`, `eco2-sim-checks`,
-`eco2-doc-checks` and `eco2-timing`) and of the four tops before it (`make layout-checks`, `eco-layout-checks`,
+grade's top, of the revision's top and of release 1.4's top one after another, 14 checks at a
+time, the project's own checks of the five tops (release 1.4's in `make r14-layout-checks`,
+`r14-sim-checks`, `r14-doc-checks` and `r14-bench-negative`) and of the four tops before it (`make layout-checks`, `eco-layout-checks`,
 `grade-layout-checks` and `lp-layout-checks`: flat timing, targets, bus plan; `make
 sim-checks`, `eco-sim-checks`, `grade-sim-checks` and `lp-sim-checks`: four-state runs, scan
 flush, fixed latencies), the proofs of the surviving mutants (`make mutant-proofs`), writes and
 reads back the four hand-offs (`make handoff`), holds the bus plan, the port budgets and the
 pin order in doc/ to the ECO'd layout, the grade's and the revision's (`make eco-doc-checks`,
 `grade-doc-checks`, `lp-doc-checks`), and ends with the spare-cell checks of the revision and of
-ECO 2 and the revision's memory clock report (`make lp-checks`). `SIGNOFF_ARGS=--release` applies the release bars.
+release 1.4's top and the revision's memory clock report (`make lp-checks`). `make signoff-r14`
+runs release 1.4's steps alone. `SIGNOFF_ARGS=--release` applies the release bars.
 The layout stages and the ECO always run on 8 threads, because their results depend on the
 thread count.
 
@@ -361,8 +394,9 @@ thread count.
 |---|---|
 | doc/ | specification, interface description, integration notes, review table, bus plan, port budgets, pin order |
 | rtl/ | SystemVerilog of both levels as released in 1.0; sim/ holds the macro and clock-gate models |
-| eco/ | release 1.1's change: patches to the RTL and the bench, and the cells that the ECO adds; ECO 2's patches and its gates in the release's netlist |
+| eco/ | release 1.1's change: patches to the RTL and the bench, and the cells that the ECO adds; ROW_FAILED's patches, and ECO 2's gates in release 1.3's netlist |
 | lp/ | the low-power revision's patches to the RTL: memory and register clock gates |
+| r14/ | release 1.4's mends of the four port faults: patches to the RTL and the bench; tests/port_faults holds the copies without one mend |
 | model/ | Python reference model; tests/model its tests, tests/cases the bench's cases |
 | tb/ | top-level testbench |
 | constraints/ | SDC by level and mode |
