@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Release 1.4: ROW_FAILED and four port faults mended
-==================================================
+===================================================
 
 Release 1.4 is release 1.3 with the interrupt cause ROW_FAILED (ECO 2's RTL change) and with
 four faults at the top's ports mended. The faults were found by simulating release 1.3 with ECO
@@ -8,7 +8,7 @@ four faults at the top's ports mended. The faults were found by simulating relea
 integration notes. All four are in the top and date from release 1.0. The top was synthesized
 and laid out again against release 1.3's partition; the release run (run 31) then built and
 signed off release 1.4 from a clean clone with the project's lock beside it. The trial runs
-before it were made on this session's machine, whose layouts first came out byte for byte as
+before it were made on the same machine, whose layouts first came out byte for byte as
 run 25 made them (partition 673e44ba..., top 36eded03..., release 1.0's partition 2e9feb4b...).
 
 The faults and their mends
@@ -161,7 +161,7 @@ final DEF the revision's partition keeps), the revision's partition with its vie
 release 1.3's top and release 1.4's top, then signed off release 1.4's top at 14 checks at a
 time and ran every own check of release 1.4. The clone's tree stayed as committed.
 
-Every final DEF equals the one that this session's trial runs made: release 1.0's partition
+Every final DEF equals the one that the trial runs made: release 1.0's partition
 2e9feb4b..., the revision's partition 673e44ba... and top 36eded03... (as run 25 made them), and
 release 1.4's top 26fd9b5d.... The partition's verdict, then the top's main lines:
 
@@ -262,7 +262,7 @@ What failed or went unchecked
   as 28044cd, before this run.
 - ECO 2's stage at e41e65e, run again on this machine, left 158 router violations where run 29
   left none, with the same mapping. It was not pursued, since release 1.4's top replaces it.
-- The configurations of releases 1.0 to 1.3 were not signed off again in this session, and
+- The configurations of releases 1.0 to 1.3 were not signed off again with release 1.4, and
   make signoff was not run as a whole. CI's dry run ran their lock, design and bench checks, and
   coverage and mutants where CI lists them, all passing.
 - CI's dry run on 7a808c3 took 1,200 s, with release 1.4's mutants (956 s) the longest step and

@@ -71,7 +71,7 @@ ECO 2, ROW_FAILED made in metal and vias alone from release 1.3's spare cells (r
 runs/29_eco2.rst), was not released: release 1.4's top replaces it. Its stage, checks and
 hand-off (scripts/eco2.mk, eco2_checks.mk, eco2_handoff.mk, flow/scripts/eco2_*.py and .tcl,
 eco/row_failed_gates.txt) stay in the tree outside the build and CI, and run at commit e41e65e
-(`make eco2`, `make signoff-eco2`). On this session's machine `make eco2` at that commit mapped
+(`make eco2`, `make signoff-eco2`). On run 31's machine `make eco2` at that commit mapped
 the same 27 spares as run 29 but its router left 158 violations, where run 29's left none; that
 was not pursued.
 
