@@ -494,7 +494,8 @@ those of the min-sum slice's RTL.
        (run 30), and release 1.4's in its place (run 31's record).
      - Fixed. 21 of 21 steps pass in 1,059 s on 05cfbea and 993 s on 6d14d68 with the machine
        otherwise idle; 1,537 s with a sign-off run beside it. With release 1.4's configuration,
-       21 of 21 in 1,200 s on 7a808c3, with a release attempt beside it for its first minutes.
+       21 of 21 in 1,200 s on 7a808c3, with a release attempt beside it for its first minutes,
+       and 1,161 s on 7b7873e with the machine otherwise idle.
    * - R35
      - Release 1.3's run started from a clone without the project's lock beside it, so six of its
        seven configurations compared the lock only after the run.

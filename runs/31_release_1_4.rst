@@ -265,5 +265,8 @@ What failed or went unchecked
 - The configurations of releases 1.0 to 1.3 were not signed off again with release 1.4, and
   make signoff was not run as a whole. CI's dry run ran their lock, design and bench checks, and
   coverage and mutants where CI lists them, all passing.
-- CI's dry run on 7a808c3 took 1,200 s, with release 1.4's mutants (956 s) the longest step and
-  the first minutes of a release attempt beside it; 48 s of steps then moved to another group.
+- CI's dry runs from clean clones with an empty HOME passed 21 of 21: 1,200 s on 7a808c3, with
+  the first minutes of a release attempt beside it, and, after 48 s of steps moved out of the
+  longest group, 1,161 s on 7b7873e with the machine otherwise idle. Release 1.4's mutants
+  (956 s) are the longest step, so CI stays just under 20 minutes on 15 cores and needs longer
+  on a busier runner.

@@ -352,9 +352,9 @@ and floorplan checks, proves the placed partition equal to its RTL, runs `signof
 both levels, the bench at 16, 32 and 64 lanes with the workload's frame period at each, and the
 unit benches (`make unit-benches`), and ends with a count of passed and failed steps. The steps
 run in four groups side by side, each on a quarter of the cores that `nproc` gives (CI_THREADS
-sets the share instead). From a clean clone with an empty HOME on 15 cores it took 1,200 s on
-commit 7a808c3, where release 1.4's mutants (956 s) led the longest group, with the first minutes
-of a release run beside it (run 31's record); its CPU time needs longer on a busier runner.
+sets the share instead). From a clean clone with an empty HOME on 15 otherwise idle cores it
+took 1,161 s on commit 7b7873e, where release 1.4's mutants (956 s) lead the longest group (run
+31's record); its CPU time needs longer on a busier runner.
 
 CI stops at global placement of the partitions and at synthesis of the top. The rest needs a
 routed database or hours of sign-off, so `make signoff` does it from a clean checkout: the clock
